@@ -1,0 +1,195 @@
+Kutztown-WCJ microarchitecture
+==============================
+
+This document gives the units inside ``wcj_top`` and the contracts between
+them. Types and sizes are in ``wcj_pkg``. Every unit takes ``rst``, the
+synchronised core reset, as a synchronous active-high reset, and is clocked
+by ``clk``. A pulse is high for one cycle. A valid/ready pair transfers on a
+rising edge where both are high, and ``valid`` never waits for ``ready``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_host_rx``
+     - ``wcj_host_rx``
+     - command skid buffer, parser, framing check, dispatch in command order
+   * - ``u_append``
+     - ``wcj_append``
+     - staging FIFO over four 256x128 SRAMs, AW, W and B, durable pointer
+   * - ``u_bank0``, ``u_bank1``
+     - ``wcj_index_bank``
+     - slot control, bucket read, forwarding, write-back, broadcast
+   * - ``u_bank*.u_merge``
+     - ``wcj_index_merge``
+     - stage 1 and stage 2 of an insert or retire
+   * - ``u_read``
+     - ``wcj_read``
+     - lookups, coverage, AR on ID 0, assembly ring over two 64x256 SRAMs
+   * - ``u_host_tx``
+     - ``wcj_host_tx``
+     - response queue in command order, formatting, skid buffer
+   * - ``u_age_scan``
+     - ``wcj_age_scan``
+     - bucket walk in idle slots, aged and forced offers
+   * - ``u_window``
+     - ``wcj_window``
+     - ``WINDOW_DEPTH`` entries sorted by LBA, run builder
+   * - ``u_gather``
+     - ``wcj_gather``
+     - AR on ID 1, gather ring over eight 256x128 SRAMs, backend stream, retires
+   * - ``u_axi_read_arb``
+     - ``wcj_axi_read_arb``
+     - AR arbitration, R routing by ID
+   * - ``u_log_space``
+     - ``wcj_log_space``
+     - head, tail, live sectors of each segment, reuse guard
+   * - ``u_config``
+     - ``wcj_config``
+     - registers and counters
+   * - ``u_test``
+     - ``wcj_test``
+     - TAP (``u_tap``), March C- controller (``u_mbist``), BIST select buffer ``u_mbist_sel_buf``
+   * - ``u_reset_sync``
+     - ``wcj_reset_sync``
+     - two-stage reset synchroniser, asynchronous assertion
+
+SRAM wrappers
+-------------
+
+``wcj_sram_256x64``, ``wcj_sram_256x128`` and ``wcj_sram_64x256`` each hold
+one macro. The wrapper registers ``req``, ``write``, ``addr`` and ``wdata``
+(behind the BIST multiplexer) and registers the macro's read data. A read
+presented in cycle ``c`` is sampled by the macro at the end of ``c + 1`` and
+appears on ``rdata`` in cycle ``c + 3``. ``rdata`` holds its value until the
+next read. A write presented in cycle ``c`` is written at the end of
+``c + 1``. One access is presented in each cycle at most.
+
+While ``bist.sel`` is high the functional inputs are ignored and the wrapper
+takes ``bist.req``, ``bist.write`` and ``bist.addr``, and writes every bit as
+``bist.pattern``. A read with ``bist.check`` set is compared, three cycles
+later, with every bit equal to ``bist.pattern``, and a mismatch sets the
+sticky ``bist_fail``, which ``bist.clear`` clears. A wrapper whose macro is
+64 words deep ignores BIST accesses with ``bist.addr[7:6]`` not zero.
+
+Index bank
+----------
+
+Chunk bit 0 (LBA bit 4) selects the bank, LBA bits 12:5 the set, and LBA bits
+35:13 are the tag. The bank has one single-ported SRAM per way, so a bucket is
+read or written in one access.
+
+Ordered requests (``req``) are the inserts and lookups of the commands in
+command order. Inserts and lookups never pass each other in a bank, and a
+stalled insert holds the lookups behind it. Retires and scans have their own
+ports. Priority among what is ready is: the ordered request, then a retire,
+then a scan.
+
+Slots. A read presented to the wrappers in cycle ``r`` by an insert or a
+retire is written back through the wrappers in cycle ``r + 5``. While any
+insert or retire is in flight, reads are presented only in cycles of the
+same parity as that operation's read, so that a write never meets a read.
+When no write is pending, a read may be presented in any cycle, and the
+parity restarts from it. Lookups and scans write nothing.
+
+Forwarding. At stage 1 (cycle ``r + 3``) an operation that reads set ``s``
+takes, way by way, the newest copy of ``s`` from the stage-2 register, else
+from the write register, else from the SRAM. The stage-2 register serves a
+read two cycles later and the write register a read four cycles later, and
+the stage-2 register wins where both hold ``s``.
+
+Insert. Stage 1 classifies each valid way with the same tag against the new
+extent: disjoint, abutting with a contiguous log pointer in the same segment
+(``ptr & seg_mask`` of the later range not zero), overlapping one end,
+covered, or containing. Stage 2 builds the new bucket: covered ways are
+removed, overlapped ways trimmed, a containing way split into two, and the
+new extent merged with an abutting way or written to a free way. A changed
+or new entry gets the bank's next sequence number. If the result needs more
+than four ways, nothing is written, ``force_valid`` pulses with the set, and
+the insert retries when a retire to that set has been written back.
+``insert_done`` pulses in the cycle of each insert's write-back, in insert
+order.
+
+Lookup. ``lookup_valid`` pulses with the stage-1 bucket (``lookup_rsp``),
+three cycles after the read is presented. The requester must take every
+pulse.
+
+Retire. A retire clears ``way`` of ``set`` only if that way is valid with
+sequence ``seq`` in the stage-1 bucket. ``retire_done`` pulses at its
+write-back cycle, whether it matched or not.
+
+Scan. ``scan_rsp_valid`` pulses with the stage-1 bucket of ``scan_set``.
+
+Write-back effects. At each write-back, ``change_valid`` pulses with the set
+and the ways that were changed or removed (not the ways only added), and
+``delta_valid`` pulses with the old and new contents of every way whose
+entry changed, for the live counts. A way that was invalid and stays invalid,
+or is unchanged, gives a delta with both valid bits low.
+
+Clear. ``clear_start`` writes zero to all 256 sets, one set a cycle, while
+``clear_busy`` is high. The bank takes no other request meanwhile.
+
+Destage path
+------------
+
+``wcj_age_scan`` reads one bucket of each bank in slots that the banks leave
+free, in set order, and offers each valid entry that is aged: its log
+pointer is more than ``age_limit`` sectors behind ``head``, or ``pressure``
+is high and the entry lies in the tail's segment, or ``enable`` is low. A
+``force_valid`` from a bank makes it read that bucket next and offer its
+oldest entry (furthest behind ``head``) with ``offer_force``. A candidate
+held in the scanner is dropped when a ``change`` names its location.
+
+``wcj_window`` keeps up to ``DEPTH`` entries sorted by LBA. An offer is
+dropped when the window holds its location or ``held_by_gather`` is high for
+it (``held_query`` is the offer's location, answered in the same cycle).
+A ``change`` removes every entry at a named location, in the cycle after it.
+The run builder sweeps upward in LBA from the end of the last released run
+and wraps at the top. A run extends while the next entry begins where the run
+ends, up to 32 sectors. A run is released when it reaches 32 sectors or its
+next entry would pass 32, when the window is full, when the oldest entry has
+waited ``run_hold`` cycles (the run then starts at that entry), or at once for
+a forced entry. Released members leave one per cycle on ``member`` with
+``first`` and ``last`` marking the run, ``run_count`` its sectors.
+
+``wcj_gather`` reserves space for each sector in its ring of 512 words of
+512 bits when it issues the sector's AR on ID 1, so ``r_valid`` is always
+taken. A sector's AR waits until ``is_durable`` holds for its member. The ring
+is written in even cycles and read in odd cycles, two beats a word. Runs
+leave on the backend in release order, each header right after the previous
+run's last beat. Once the backend has accepted a run's last beat, each member
+that no ``change`` has named since its release is retired in its bank.
+``held_by_gather`` is high while a member at ``held_query`` has not had its
+retire written back, or its run has not left if it is marked.
+``gather_start`` pulses for each member accepted and ``gather_end`` for each
+member whose last R beat has arrived, both in member order.
+
+``wcj_axi_read_arb`` alternates between the two AR requesters when both
+wait, registers AR and R at the port, and routes R beats by ``axi_rid``.
+``r_error`` pulses on a beat with ``axi_rresp`` not OKAY.
+
+Log space
+---------
+
+``wcj_log_space`` keeps ``head``, ``tail`` and the live sectors of each of
+the 64 segments, from the banks' deltas. The segment of log pointer ``p`` is
+``p >> (LOG_SIZE - 6)``. The tail moves past a segment when its live count is
+zero, every write allocated in it has been written to the index (or
+dropped), and every read that looked up before that moment and every gather
+member accepted before that moment has received its last R beat. Reads count
+from their first lookup, not from their AR. Reads and gathers each finish in
+their own order, so two start counters and two end counters suffice.
+
+Index commit latency
+--------------------
+
+For a write that meets no contention, the bucket write-back cycle of its
+last insert is at most 8 cycles after the cycle in which the last beat of the
+write is accepted on ``host_cmd``: last-beat register, bank request (the
+wrappers' address registers), macro read, read register, stage 1, stage 2,
+write register, write. A concurrent assertion in ``wcj_top`` checks it.
