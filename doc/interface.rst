@@ -515,6 +515,12 @@ index clear that follows its end, ``STATUS.bist_busy`` is set and
 complete or aborted, so no March pattern is ever read as an extent. The
 status bits cross from the core clock and are stable once ``done`` is set.
 
+``busy`` is ``STATUS.bist_busy``. ``done`` is set when a March completes, and
+``fail`` is then set if any SRAM fail bit is. A start clears ``done``,
+``fail``, ``refused`` and the SRAM fail bits. A rise of ``run`` while ``busy``
+is set is refused as well. A core reset clears every status bit, and a TAP
+reset clears none.
+
 .. list-table:: SRAM fail bits in MBIST_STATUS
    :header-rows: 1
 

@@ -77,6 +77,36 @@ later, with every bit equal to ``bist.pattern``, and a mismatch sets the
 sticky ``bist_fail``, which ``bist.clear`` clears. A wrapper whose macro is
 64 words deep ignores BIST accesses with ``bist.addr[7:6]`` not zero.
 
+The wrapper loads ``rdata`` in every cycle, without an enable. It relies on
+the macro holding ``rd_out`` from one read to the next, through writes and
+idle cycles, which the project's behavioural models of the macros do.
+
+Test controller
+---------------
+
+``wcj_test`` holds the TAP (``u_tap``), the March C- controller
+(``u_mbist``) and the buffer ``u_mbist_sel_buf`` that drives ``bist.sel``.
+The TAP's ``run`` bit reaches ``clk`` through a ``wcj_sync``, and each
+MBIST_STATUS bit reaches ``tck`` through a ``wcj_sync`` of its own.
+``bist_fail[k]`` is MBIST_STATUS bit ``k + 4``, so the SRAMs are connected in
+the order of the fail-bit table in the interface specification.
+
+A rise of the synchronised ``run`` starts the March if ``start_allowed`` is
+high and no March or clear is in progress, and sets ``refused`` otherwise.
+The start pulses ``bist.clear`` and raises ``bist.sel`` and ``bist_busy``.
+The March then presents one access in each cycle, over addresses 0 to 255:
+w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), r0. That is
+2,560 accesses, and ``done`` rises 2,568 cycles after ``bist_busy``, eight
+cycles after the last access so that its compare has landed.
+
+A fall of ``run`` during the accesses aborts the March. After the end,
+complete or aborted, ``bist.sel`` falls and ``clear_request`` pulses, and
+``bist_busy`` falls once ``clear_busy`` has risen and fallen again. A core
+reset returns the controller to idle at once, with ``bist.sel``,
+``bist_busy`` and every status bit low and no clear request, since the
+reset's own index clear follows. The edge detector follows ``run`` through
+the reset, so a run bit held across it starts nothing.
+
 Index bank
 ----------
 

@@ -13,4 +13,67 @@ module wcj_sram_256x128
   input  bist_t bist,
   output logic bist_fail
 );
+
+  localparam int WIDTH = 128;
+
+  logic req_q;
+  logic write_q;
+  logic [7:0] addr_q;
+  logic [WIDTH-1:0] wdata_n_q;
+  logic [WIDTH-1:0] rd_out;
+  logic [2:0] check_q;
+  logic [1:0] pattern_q;
+
+  // Register the access behind the BIST multiplexer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= bist.sel ? bist.req : req;
+    end
+  end
+
+  // Hold the write data inverted. The library's flip-flops have an inverted
+  // output only, so this saves an inverter on every bit.
+  always_ff @(posedge clk) begin
+    write_q <= bist.sel ? bist.write : write;
+    addr_q <= bist.sel ? bist.addr : addr;
+    wdata_n_q <= ~(bist.sel ? {WIDTH{bist.pattern}} : wdata);
+  end
+
+  fakeram_256x128 u_macro (
+    .clk(clk),
+    .ce_in(req_q),
+    .we_in(write_q),
+    .addr_in(addr_q),
+    .wd_in(~wdata_n_q),
+    .rd_out(rd_out)
+  );
+
+  // Register the read data in every cycle. The macro holds rd_out from one
+  // read to the next, so rdata holds too and needs no load enable.
+  always_ff @(posedge clk) begin
+    rdata <= rd_out;
+  end
+
+  // Carry each BIST read along to its data. The write data register holds
+  // the pattern of a BIST read as well, so the pattern is taken from it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_q <= '0;
+    end else begin
+      check_q <= {check_q[1:0], bist.sel && bist.req && bist.check};
+    end
+    pattern_q <= {pattern_q[0], ~wdata_n_q[0]};
+  end
+
+  // Compare and keep a failure
+  always_ff @(posedge clk) begin
+    if (rst || bist.clear) begin
+      bist_fail <= 1'b0;
+    end else if (check_q[2] && rdata != {WIDTH{pattern_q[1]}}) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
 endmodule

@@ -18,4 +18,49 @@ module wcj_test
   input  logic clear_busy,
   output logic bist_busy
 );
+
+  logic run;
+  logic done;
+  logic fail;
+  logic refused;
+  bist_t mbist_bist;
+  logic bist_sel;
+
+  wcj_tap u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .run(run),
+    .status({bist_fail, refused, fail, done, bist_busy})
+  );
+
+  wcj_mbist u_mbist (
+    .clk(clk),
+    .rst(rst),
+    .run(run),
+    .start_allowed(start_allowed),
+    .bist(mbist_bist),
+    .bist_fail(bist_fail),
+    .clear_request(clear_request),
+    .clear_busy(clear_busy),
+    .bist_busy(bist_busy),
+    .done(done),
+    .fail(fail),
+    .refused(refused)
+  );
+
+  // Drive the BIST select through a named cell, so that constraints can hold
+  // its output pin in each mode
+  BUFx2_ASAP7_75t_L u_mbist_sel_buf (
+    .A(mbist_bist.sel),
+    .Y(bist_sel)
+  );
+
+  always_comb begin
+    bist = mbist_bist;
+    bist.sel = bist_sel;
+  end
+
 endmodule
