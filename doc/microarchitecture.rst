@@ -181,11 +181,19 @@ it (``held_query`` is the offer's location, answered in the same cycle).
 A ``change`` removes every entry at a named location, in the cycle after it.
 The run builder sweeps upward in LBA from the end of the last released run
 and wraps at the top. A run extends while the next entry begins where the run
-ends, up to 32 sectors. A run is released when it reaches 32 sectors or its
-next entry would pass 32, when the window is full, when the oldest entry has
-waited ``run_hold`` cycles (the run then starts at that entry), or at once for
-a forced entry. Released members leave one per cycle on ``member`` with
-``first`` and ``last`` marking the run, ``run_count`` its sectors.
+ends, up to 32 sectors and 12 members (a chunk holds four extents at most, so
+the member limit never shortens a run of 32 sectors). A run is released when
+it reaches either limit or its next entry would pass one, when the window is
+full, when the oldest entry has waited ``run_hold`` cycles (the run then
+starts at that entry), or at once for a forced entry. The wait is counted in
+eighths of ``run_hold``, rounded up, and an entry has waited after nine of
+them. Released members leave in consecutive cycles on ``member`` with
+``first`` and ``last`` marking the run. ``run_count`` is the run's sectors up
+to and including that member, so the last member carries the run's total.
+A run ends early, at the member before one that a ``change`` has named, so it
+stays contiguous. An offer is taken at most every second cycle. Each entry's
+data register has its own ``wcj_clock_gate``, whose test enable is the
+window's ``scan_en`` input.
 
 ``wcj_gather`` reserves space for each sector in its ring of 512 words of
 512 bits when it issues the sector's AR on ID 1, so ``r_valid`` is always
@@ -196,6 +204,9 @@ run's last beat. Once the backend has accepted a run's last beat, each member
 that no ``change`` has named since its release is retired in its bank.
 ``held_by_gather`` is high while a member at ``held_query`` has not had its
 retire written back, or its run has not left if it is marked.
+``member_ready`` rises only with room for 12 members and a run, and stays
+high until the run's last member. The run header takes its count from that
+member. Retires of one bank complete in the order the bank took them.
 ``gather_start`` pulses for each member accepted and ``gather_end`` for each
 member whose last R beat has arrived, both in member order.
 

@@ -29,4 +29,69 @@ module wcj_axi_read_arb
   output logic r_error,
   output logic outstanding
 );
+
+  logic last_grant;
+  logic grant_one;
+  logic [1:0] grant;
+  logic r_valid_q;
+  logic r_id_q;
+  logic [1:0] r_resp_q;
+  logic [7:0] in_flight;
+
+  // Grant the free AR register, taking turns when both wait
+  assign grant_one = req_valid[1] && (!req_valid[0] || !last_grant);
+  assign grant[0] = !axi_arvalid && req_valid[0] && !grant_one;
+  assign grant[1] = !axi_arvalid && grant_one;
+  assign req_ready = grant;
+
+  // AR port register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_arvalid <= 1'b0;
+      last_grant <= 1'b0;
+    end else if (|grant) begin
+      axi_arvalid <= 1'b1;
+      last_grant <= grant[1];
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+    if (|grant) begin
+      axi_araddr <= grant[1] ? req_addr[1] : req_addr[0];
+      axi_arid <= grant[1];
+    end
+  end
+
+  assign axi_arlen = 8'd15;
+
+  // The R channel always has its buffer space reserved
+  assign axi_rready = 1'b1;
+
+  // R port register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid_q <= 1'b0;
+    end else begin
+      r_valid_q <= axi_rvalid;
+    end
+    r_data <= axi_rdata;
+    r_last <= axi_rlast;
+    r_resp_q <= axi_rresp;
+    r_id_q <= axi_rid;
+  end
+
+  assign r_valid[0] = r_valid_q && !r_id_q;
+  assign r_valid[1] = r_valid_q && r_id_q;
+  assign r_error = r_valid_q && r_resp_q != 2'b00;
+
+  // Bursts between AR issue and the delivery of their last beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 8'(axi_arvalid && axi_arready) - 8'(r_valid_q && r_last);
+    end
+  end
+
+  assign outstanding = axi_arvalid || in_flight != '0;
+
 endmodule
