@@ -217,9 +217,11 @@ wait, registers AR and R at the port, and routes R beats by ``axi_rid``.
 Log space
 ---------
 
-``wcj_log_space`` keeps ``head``, ``tail`` and the live sectors of each of
-the 64 segments, from the banks' deltas. The segment of log pointer ``p`` is
-``p >> (LOG_SIZE - 6)``. The tail moves past a segment when its live count is
+``wcj_log_space`` keeps ``head``, ``tail`` and the live entries of each of
+the 64 segments, from the banks' deltas. An entry never spans two segments,
+so a segment holds no live sector exactly when its count is zero. The
+segment of log pointer ``p`` is ``p >> (LOG_SIZE - 6)``. The tail moves past
+a segment when its live count is
 zero, every write allocated in it has been written to the index (or
 dropped), and every read that looked up before that moment and every gather
 member accepted before that moment has received its last R beat. Reads count
