@@ -13,6 +13,9 @@
     "rtl/wcj_test.sv",
     "rtl/wcj_index_merge.sv",
     "rtl/wcj_index_bank.sv",
+    "rtl/wcj_skid.sv",
+    "rtl/wcj_fifo.sv",
+    "rtl/wcj_word_reader.sv",
     "rtl/wcj_log_space.sv",
     "rtl/wcj_config.sv",
     "rtl/wcj_host_rx.sv",
@@ -33,11 +36,28 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "wcj_tb",
-    "files": ["tb/wcj_tb.sv"],
+    "files": [
+      "tb/wcj_model.sv",
+      "tb/wcj_bench_pkg.sv",
+      "tb/wcj_host_agent.sv",
+      "tb/wcj_axi_memory.sv",
+      "tb/wcj_backend_sink.sv",
+      "tb/wcj_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=index",
+      "+test=rewrite",
+      "+test=throttle",
+      "+test=disable",
+      "+test=mbist",
+      "+test=reset",
+      "+test=stress",
+      "+test=review"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/wcj_model.sv",
