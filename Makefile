@@ -8,6 +8,7 @@ THREADS ?= 8
 all: signoff
 
 include tools/tools.mk
+include tools/sim.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk

@@ -68,7 +68,11 @@ module wcj_top
     .rst_sync_n(rst_sync_n)
   );
 
-  assign rst = !rst_sync_n;
+  // Register the core reset, so that the synchroniser's output drives only
+  // the port gates and this flop, and the wide reset fan-out gets a cycle
+  always_ff @(posedge clk) begin
+    rst <= !rst_sync_n;
+  end
 
   // Clear the index after reset, then open the ports
   typedef enum logic [1:0] {

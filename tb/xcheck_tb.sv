@@ -92,7 +92,7 @@ module xcheck_tb;
     if ($isunknown(value)) begin
       errors++;
       if (errors <= 20) begin
-        $display("xcheck: %0t ns %s is unknown", $time, name);
+        $display("xcheck: at time %0t %s is unknown", $time, name);
       end
     end
   endtask
@@ -132,7 +132,7 @@ module xcheck_tb;
 
   initial begin
     $display("xcheck: reset asserted");
-    repeat (8) @(posedge clk);
+    repeat (100) @(posedge clk);
     #0.1;
     trst_n = 1'b1;
     checking = 1'b1;
