@@ -1,1 +1,83 @@
-# flow rules
+# Flow from the netlist to placement
+
+# The settings in flow/config.mk are read with the tools' rules, ahead of this file
+
+FLOW_BUILD := $(BUILD)/$(TOP)
+export TOP
+export FLOW_DIR := flow
+export FLOW_SDC := constraints/func.sdc
+export FLOW_NETLIST := $(SYNTH_NETLIST)
+export BUMP_MAP := $(FLOW_BUILD)/bumps/bumps.csv
+FLOW_COMMON := flow/open.tcl flow/save.tcl $(FLOW_SDC)
+
+# Settings of each stage; a change redoes that stage and the ones after it
+floorplan_SETTINGS := FLOW_VT MACROS PLACE_SITE FLOW_DONT_USE CORE_UTILIZATION CORE_MARGIN KEEPOUT_SIZE KEEPOUT_FEED_SIZE FLOW_KEEP_CELLS SIGNAL_LAYERS CLOCK_LAYERS
+macros_SETTINGS := MACROS_STAGING MACROS_BANK0 MACROS_BANK1 MACROS_ASSEMBLY MACROS_GATHER MACRO_CHANNEL MACRO_ROW_GAP MACROS_WEST_STRIP MACROS_EAST_STRIP
+pins_SETTINGS := PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_CORNER_AVOIDANCE PIN_MIN_DISTANCE SCAN_CHAINS
+taps_SETTINGS := TAP_CELL TAP_DISTANCE MACRO_HALO_X MACRO_HALO_Y
+power_SETTINGS := POWER_M5 POWER_M6 POWER_M7 POWER_M8 POWER_M9 POWER_MACRO_M5 POWER_BAND SUPPLY_VOLTS
+scan_swap_SETTINGS := SCAN_ENABLE SCAN_OTHER_CLOCKS SCAN_EXCLUDE
+scan_stitch_SETTINGS := SCAN_CHAINS SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT PLACE_DENSITY
+place_SETTINGS := PLACE_DENSITY PORT_BUFFER CASE_PORTS PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN
+
+FLOW_STAGES := floorplan macros pins taps power scan_swap scan_stitch place
+$(foreach stage,$(FLOW_STAGES),$(shell mkdir -p $(FLOW_BUILD)/$(stage); \
+  echo '$(foreach name,$($(stage)_SETTINGS),$(name)=$($(name)))' > $(FLOW_BUILD)/$(stage)/settings.new; \
+  cmp -s $(FLOW_BUILD)/$(stage)/settings.new $(FLOW_BUILD)/$(stage)/settings.txt && rm $(FLOW_BUILD)/$(stage)/settings.new \
+  || mv $(FLOW_BUILD)/$(stage)/settings.new $(FLOW_BUILD)/$(stage)/settings.txt))
+
+# Run one stage on the database of the stage before it
+define run_stage
+	FLOW_IN=$(2) FLOW_OUT=$(FLOW_BUILD)/$(1) $(PNR_RUN) flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+	  || (tail -30 $(FLOW_BUILD)/$(1)/$(1).log; false)
+	grep -E '^$(1):' $(FLOW_BUILD)/$(1)/$(1).log || true
+endef
+
+$(FLOW_BUILD)/floorplan/$(TOP).odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/bumps.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan/settings.txt
+	$(call run_stage,floorplan,)
+
+define chain_stage
+$(FLOW_BUILD)/$(1)/$(TOP).odb: $(FLOW_BUILD)/$(2)/$(TOP).odb flow/$(1).tcl $(FLOW_COMMON) $(FLOW_BUILD)/$(1)/settings.txt $(3)
+	$$(call run_stage,$(1),$(FLOW_BUILD)/$(2)/$(TOP).odb)
+endef
+$(eval $(call chain_stage,macros,floorplan))
+$(eval $(call chain_stage,pins,macros))
+$(eval $(call chain_stage,taps,pins))
+$(eval $(call chain_stage,power,taps,$(BUMP_MAP)))
+$(eval $(call chain_stage,scan_swap,power))
+$(eval $(call chain_stage,scan_stitch,scan_swap))
+$(eval $(call chain_stage,place,scan_stitch))
+
+# Bump map, from the floorplan's die
+$(BUMP_MAP): $(FLOW_BUILD)/floorplan/$(TOP).odb flow/bumps.tcl
+	mkdir -p $(@D)
+	tclsh flow/bumps.tcl $(FLOW_BUILD)/floorplan/$(TOP).def $@
+
+# Drop estimate of the placed design, from the bumps
+$(FLOW_BUILD)/ir/reports/ir_VDD.csv: $(FLOW_BUILD)/place/$(TOP).odb flow/ir.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_BUILD)/ir
+	FLOW_IN=$< FLOW_OUT=$(FLOW_BUILD)/ir BUMP_DIR=$(FLOW_BUILD)/power $(PNR_RUN) flow/ir.tcl > $(FLOW_BUILD)/ir/ir.log 2>&1 \
+	  || (tail -30 $(FLOW_BUILD)/ir/ir.log; false)
+	grep -E '^ir:' $(FLOW_BUILD)/ir/ir.log
+
+# Hold the placed design to the floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_BUILD)/place/$(TOP).odb flow/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_BUILD)/place/$(TOP).def CHECK_SIZING=$(FLOW_BUILD)/floorplan/sizing.txt \
+	  $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_BUILD)/place/check.log 2>&1; status=$$?; \
+	  grep '^check:' $(FLOW_BUILD)/place/check.log; exit $$status
+
+# Constraints and taps of the placed design, ahead of routing
+.PHONY: early
+early: $(FLOW_BUILD)/place/$(TOP).odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_BUILD)/place/$(TOP).def --out $(BUILD)/flow/signoff-early
+
+# Feed points of the power grid for sign-off, from the bump map; the file is committed
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/power/$(TOP).odb
+	cp $(FLOW_BUILD)/power/sources.toml signoff/$(TOP).power.toml
+
+.PHONY: $(FLOW_STAGES) bumps ir
+ir: $(FLOW_BUILD)/ir/reports/ir_VDD.csv
+$(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage)/$(TOP).odb))
+bumps: $(BUMP_MAP)

@@ -1,4 +1,4 @@
-include = "signoff/wcj_top.limits.toml"
+include = ["signoff/wcj_top.limits.toml", "signoff/wcj_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -17,6 +17,37 @@ sdc = ["constraints/scan_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# Scan, added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after the first global placement, so the RTL ties scan_out low"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously and is released through the two-stage reset synchroniser"
+
+# TAP reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously, as IEEE 1149.1 defines it, and the TAP leaves Test-Logic-Reset only on a tck edge with tms low, so its release needs no synchroniser"
+
+# MBIST run bit, from tck into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test.u_tap.run"]
+reason = "the run bit is a level, sampled by the core through a two-stage synchroniser"
+
+# MBIST status, from the core into tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_append.u_stage*.bist_fail", "u_bank*.u_way*.bist_fail", "u_gather.g_ring[*].u_gather.bist_fail", "u_read.u_asm*.bist_fail", "u_test.u_mbist.bist_busy", "u_test.u_mbist.done", "u_test.u_mbist.fail", "u_test.u_mbist.refused"]
+reason = "each status bit crosses through its own two-stage synchroniser and is stable once done is set, before the TAP captures it"
 
 [[macro]]
 name = "fakeram_256x128"

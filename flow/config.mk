@@ -1,0 +1,71 @@
+# Flow settings by stage
+
+# Every stage
+export FLOW_VT = LVT SLVT
+export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+export PLACE_SITE = asap7sc7p5t
+export FLOW_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Floorplan
+export CORE_UTILIZATION = 62
+export CORE_MARGIN = 1.08
+export KEEPOUT_SIZE = 35
+export KEEPOUT_FEED_SIZE = 20
+export FLOW_KEEP_CELLS = u_test.u_mbist_sel_buf
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+
+# Macro placement
+export MACROS_STAGING = u_append.u_stage*
+export MACROS_BANK0 = u_bank0.u_way*
+export MACROS_BANK1 = u_bank1.u_way*
+export MACROS_ASSEMBLY = u_read.u_asm*
+export MACROS_GATHER = u_gather.g_ring*
+export MACRO_CHANNEL = 6.048
+export MACRO_ROW_GAP = 8.1
+export MACROS_WEST_STRIP = 16.2
+export MACROS_EAST_STRIP = 10.8
+
+# Pin placement
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export PIN_LAYERS_VERTICAL = M5 M7
+export PIN_CORNER_AVOIDANCE = 5
+export PIN_MIN_DISTANCE = 0.192
+
+# Taps
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export MACRO_HALO_X = 1.08
+export MACRO_HALO_Y = 0.81
+
+# Power grid: strap width and pitch of each VDD and VSS pair, in um
+export POWER_M5 = 0.12 5.4
+export POWER_M6 = 0.288 5.4
+export POWER_M7 = 0.544 10.8
+export POWER_M8 = 1.6 5.4
+export POWER_M9 = 1.6 5.4
+export POWER_MACRO_M5 = 0.12 2.4
+export POWER_BAND = 15
+export SUPPLY_VOLTS = 0.63
+
+# Scan
+export SCAN_ENABLE = scan_en
+export SCAN_OTHER_CLOCKS = tck
+export SCAN_EXCLUDE = u_test.u_mbist.u_run_sync.sync_stage1*
+export SCAN_CHAINS = 16
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+
+# Placement
+export PLACE_DENSITY = 0.68
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export CASE_PORTS = test_mode
+export PLACE_REPAIR_TIMING = 1
+export PLACE_SETUP_MARGIN = 0
+export PLACE_UTILIZATION_MAX = 75
+
+# Drop estimate of the placed design
+export IR_INPUT_ACTIVITY = 0.2
+export IR_GLOBAL_ACTIVITY = 0.1
+export IR_TRIAL_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export IR_MACRO_MW = fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_64x256 4.5

@@ -1,0 +1,12 @@
+run,rtl,window_depth,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+synth_depth16,7a6509aac302,16,synthesis,84664,3,,,,,37993,first_synthesis.rst
+synth_depth32,7a6509aac302,32,synthesis,91947,0,,,,,39028,first_synthesis.rst
+synth_depth48,7a6509aac302,48,synthesis,97803,-6,,,,,39949,first_synthesis.rst
+synth_depth64,7a6509aac302,64,synthesis,105558,-6,,,,,41020,first_synthesis.rst
+synth_depth80,7a6509aac302,80,synthesis,112896,-4,,,,,42078,first_synthesis.rst
+place_pitch72,earlier,64,placement,,36.4,0,,,,,floorplan_and_grid.rst
+place_pitch54,earlier,64,placement,127473,43.2,0,10.3,,,,floorplan_and_grid.rst
+place_die314,earlier,64,placement,126117,21.0,0,,,,45843,floorplan_and_grid.rst
+place_die315,earlier,64,placement,125902,10.1,0,7.3,,,45830,floorplan_and_grid.rst
+place_depth16,7a6509aac302,16,placement,94273,22.4,0,7.6,,,41349,first_synthesis.rst
+place_depth64,7a6509aac302,64,placement,117665,19.2,0,11.8,,,44902,place_depth64.rst
