@@ -19,7 +19,7 @@ SYNTH_DIR := $(BUILD)/$(TOP)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256
-WINDOW_DEPTH ?= 64
+WINDOW_DEPTH ?= 16
 SYNTH_PARAMETERS ?= WINDOW_DEPTH=$(WINDOW_DEPTH)
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_KEEP_CELLS = $(FLOW_KEEP_CELLS)
