@@ -3,7 +3,7 @@
 module wcj_top
   import wcj_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 64
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic clk,
   input  logic rst_n,
