@@ -12,3 +12,29 @@ include tools/sim.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+
+# Sign-off's function checks on the sources
+.PHONY: function
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+
+# Slack of the placed design against signoff/pending
+.PHONY: check-slack
+check-slack: place
+	tclsh flow/check_slack.tcl place $(BUILD)/$(TOP)/place/reports signoff/pending
+
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS := function place check-slack check-floorplan early xcheck equiv
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started at $$(date +%T)"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
