@@ -448,7 +448,7 @@ Requests that meet
    * - READ against a destage and retire of the same extent
      - the READ returns the journal's data when its lookup comes before the retire, and no coverage after; the log segment is not reused until the read has its data
    * - WRITE to a sector while its old run is in the gather or on the backend
-     - the old run still goes out, its retire is skipped, and the newer data follows in a later run
+     - the old run still goes out, and the newer write stays in the journal and follows in a later run
    * - WRITE to a full bucket
      - the write waits for a forced destage of the bucket's oldest entry; commands behind it wait
    * - CFG_WR during traffic

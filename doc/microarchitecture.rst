@@ -138,8 +138,11 @@ extent: disjoint, abutting with a contiguous log pointer in the same segment
 (``ptr & seg_mask`` of the later range not zero), overlapping one end,
 covered, or containing. Stage 2 builds the new bucket: covered ways are
 removed, overlapped ways trimmed, a containing way split into two, and the
-new extent merged with an abutting way or written to a free way. A changed
-or new entry gets the bank's next sequence number. If the result needs more
+new extent merged with an abutting way or written to a free way. A merged
+entry stays in the way of the entry that it grew from (the left one where
+both sides abut), so its location does not change. A changed or new entry
+gets the bank's next sequence number, and the counter advances at every
+write-back. If the result needs more
 than four ways, nothing is written, ``force_valid`` pulses with the set, and
 the insert retries when a retire to that set has been written back.
 ``insert_done`` pulses in the cycle of each insert's write-back, in insert
@@ -149,9 +152,17 @@ Lookup. ``lookup_valid`` pulses with the stage-1 bucket (``lookup_rsp``),
 three cycles after the read is presented. The requester must take every
 pulse.
 
-Retire. A retire clears ``way`` of ``set`` only if that way is valid with
-sequence ``seq`` in the stage-1 bucket. ``retire_done`` pulses at its
-write-back cycle, whether it matched or not.
+Retire. A retire names the sectors that one run member sent and the log
+sectors they came from (``set``, ``tag``, ``start``, ``len_m1`` and ``ptr``
+of ``retire_t``). In the stage-1 bucket, every valid way with that tag
+whose alignment (log pointer minus start offset) equals the retire's loses
+the sectors that it shares with the retire. The way is removed when the
+retire covers it, and otherwise trimmed to the part outside, with the next
+sequence number. An entry only shrinks or grows to the right once its run
+has been released, so no aligned way reaches past the retire on both sides.
+If one does, it is left as it is and an assertion fails. ``retire_done``
+pulses at the write-back cycle with ``retire_done_info``, the retire itself,
+whether any way changed or not.
 
 Scan. ``scan_rsp_valid`` pulses with the stage-1 bucket of ``scan_set``.
 
@@ -177,7 +188,9 @@ held in the scanner is dropped when a ``change`` names its location.
 
 ``wcj_window`` keeps up to ``DEPTH`` entries sorted by LBA. An offer is
 dropped when the window holds its location or ``held_by_gather`` is high for
-it (``held_query`` is the offer's location, answered in the same cycle).
+it. ``held_query`` is the offer itself in the cycle that the window takes
+it, and the window samples ``held_by_gather`` in the next cycle. The window
+never releases a member in the cycle in which it takes an offer.
 A ``change`` removes every entry at a named location, in the cycle after it.
 The run builder sweeps upward in LBA from the end of the last released run
 and wraps at the top. A run extends while the next entry begins where the run
@@ -200,15 +213,20 @@ window's ``scan_en`` input.
 taken. A sector's AR waits until ``is_durable`` holds for its member. The ring
 is written in even cycles and read in odd cycles, two beats a word. Runs
 leave on the backend in release order, each header right after the previous
-run's last beat. Once the backend has accepted a run's last beat, each member
-that no ``change`` has named since its release is retired in its bank.
-``held_by_gather`` is high while a member at ``held_query`` has not had its
-retire written back, or its run has not left if it is marked.
+run's last beat. Once the backend has accepted a run's last beat, every
+member of the run is retired, in the bank that chunk bit 0 of its LBA
+selects, whether a ``change`` has named it or not. The gather does not use
+the change broadcasts. ``held_by_gather`` is high in the cycle after
+``held_query`` when a member accepted before the query's cycle, whose
+retire has not been written back, shares a sector with the query: the same
+chunk (LBA bits 35:4) and overlapping offset ranges. Each member's compare
+is registered, and only the OR over the valid members follows the register.
 ``member_ready`` rises only with room for 12 members and a run, and stays
 high until the run's last member. The run header takes its count from that
 member. Retires of one bank complete in the order the bank took them.
 ``gather_start`` pulses for each member accepted and ``gather_end`` for each
-member whose last R beat has arrived, both in member order.
+member that leaves the gather once its retire has been written back, both in
+member order.
 
 ``wcj_axi_read_arb`` alternates between the two AR requesters when both
 wait, registers AR and R at the port, and routes R beats by ``axi_rid``.
@@ -223,10 +241,13 @@ so a segment holds no live sector exactly when its count is zero. The
 segment of log pointer ``p`` is ``p >> (LOG_SIZE - 6)``. The tail moves past
 a segment when its live count is
 zero, every write allocated in it has been written to the index (or
-dropped), and every read that looked up before that moment and every gather
-member accepted before that moment has received its last R beat. Reads count
-from their first lookup, not from their AR. Reads and gathers each finish in
-their own order, so two start counters and two end counters suffice.
+dropped), every read that looked up before that moment has received its last
+R beat, and every gather member accepted before that moment has left the
+gather. Reads count from their first lookup, not from their AR. A retire
+finds its sectors by their log place, so a log sector that a run has read
+must not go to a new write before the run's retire has been written back.
+Reads and gathers each finish in their own order, so two start counters and
+two end counters suffice.
 
 Index commit latency
 --------------------

@@ -262,9 +262,8 @@ entry holds the extent (LBA 36 bits, length 4, log pointer 20, sequence 12)
 and its location (bank, set and way, 11 bits), 83 bits, and a valid and a
 forced flag, so 85 flops. A new offer is compared with every entry and shifted
 into place in the same cycle. The window refuses an offer whose location it
-already holds, or whose location a gather member holds until that member's
-retire has been written back (or, for a member marked by a change, until its
-run has left).
+already holds, or that shares a sector with a gather member whose retire has
+not yet been written back.
 
 Run builder. The builder sweeps upward in LBA from the end of the last
 released run and wraps at the top, so that no LBA range starves. A run grows
@@ -281,8 +280,7 @@ cycle. Space for a sector is reserved when its AR is issued, and the AR waits
 until the sector lies below the durable pointer. ARs for later runs go out
 while earlier runs drain, and each run header follows the previous run's last
 beat. Once the backend has accepted a run's last beat, the run belongs to the
-backend and each member that no change has named since its release is retired
-in its bank.
+backend and every member is retired in its bank.
 
 Ordering rules
 --------------
@@ -304,22 +302,34 @@ Requests that meet. Inside the block the following rules hold.
    boundary, an AXI4 write burst never crosses a 4 KB boundary, and a merge
    never joins ranges in two segments.
 4. A segment is reused only after its live count is zero, every write
-   allocated in it has been written to the index or dropped, and every read
-   and gather member that started before that moment has received its last R
-   beat. A read counts from its first lookup, not from its AR, and a gather
-   member from its acceptance by the gather.
+   allocated in it has been written to the index or dropped, every read that
+   started before that moment has received its last R beat, and every gather
+   member accepted before that moment has had its retire written back. A read
+   counts from its first lookup, not from its AR. A retire finds its sectors
+   by their log place (rule 6), so no log sector that a run has read may go
+   to a new write before the run's retire.
 5. Runs leave in the order in which they entered the gather, so stale data
    sent ahead of a newer write is overwritten by that write's later destage.
 6. Every write-back broadcasts the set and the ways that it changed or removed
    (ways only added are not named), and a changed or new entry gets a new
-   sequence number. A copy of a named entry is dropped or marked wherever it
-   is between a bank's stage 1 and the gather. The scanner drops a held
-   candidate, the window removes the entry in the next cycle, and the gather
-   marks the member so that its retire is skipped. A retire clears a way only
-   if the forwarded bucket still holds it valid with the member's sequence and
-   the member was not marked. A candidate that stage 1 took from the stage-2
-   register meets that operation's broadcast in the same cycle and may be
-   dropped, which costs a later rescan and never data.
+   sequence number. A copy of a named entry is dropped wherever it is between
+   a bank's stage 1 and the window: the scanner drops a held candidate and the
+   window removes the entry in the next cycle. A candidate that stage 1 took
+   from the stage-2 register meets that operation's broadcast in the same
+   cycle and may be dropped, which costs a later rescan and never data. Once
+   the backend has accepted a run's last beat, every member of the run is
+   retired, whether a change has named it or not. A retire removes exactly
+   the sectors that the member sent, wherever the forwarded bucket still maps
+   them to the same log sectors: every valid way of the set with the member's
+   tag and the same alignment (log pointer minus start offset) loses the part
+   that overlaps the member, by a trim or by the removal of the whole way. An
+   entry only shrinks or grows to the right once its run has been released,
+   so a retire never needs a new way. Until the retire has been written back,
+   the window refuses every offer that shares a sector with the member, so a
+   trimmed, split or merged remainder of it, in whatever way it lands, is not
+   destaged twice, and a newer write to its sectors leaves in a later run. A
+   merged entry keeps the way of the older entry, so that its location stays
+   the same where it can.
 7. Every AR is issued with its buffer space reserved, so ``axi_rready`` is
    high except during a reset and the index clear after it, and neither ID
    can block the other.

@@ -30,7 +30,6 @@ module wcj_axi_read_arb
   output logic outstanding
 );
 
-  logic last_grant;
   logic grant_one;
   logic [1:0] grant;
   logic r_valid_q;
@@ -38,8 +37,9 @@ module wcj_axi_read_arb
   logic [1:0] r_resp_q;
   logic [7:0] in_flight;
 
-  // Grant the free AR register, taking turns when both wait
-  assign grant_one = req_valid[1] && (!req_valid[0] || !last_grant);
+  // Grant the free AR register, taking turns when both wait. The ID of the
+  // last grant stays in axi_arid.
+  assign grant_one = req_valid[1] && (!req_valid[0] || !axi_arid);
   assign grant[0] = !axi_arvalid && req_valid[0] && !grant_one;
   assign grant[1] = !axi_arvalid && grant_one;
   assign req_ready = grant;
@@ -48,16 +48,15 @@ module wcj_axi_read_arb
   always_ff @(posedge clk) begin
     if (rst) begin
       axi_arvalid <= 1'b0;
-      last_grant <= 1'b0;
+      axi_arid <= 1'b0;
     end else if (|grant) begin
       axi_arvalid <= 1'b1;
-      last_grant <= grant[1];
+      axi_arid <= grant[1];
     end else if (axi_arready) begin
       axi_arvalid <= 1'b0;
     end
     if (|grant) begin
       axi_araddr <= grant[1] ? req_addr[1] : req_addr[0];
-      axi_arid <= grant[1];
     end
   end
 

@@ -17,9 +17,10 @@ module wcj_gather
   output logic member_ready,
   input  member_t member,
 
-  input  loc_t held_query,
+  input  extent_t held_query,
   output logic held_by_gather,
 
+  // change broadcasts, which the gather does not use
   input  logic [1:0] change_valid,
   input  change_t [1:0] change,
 
@@ -57,25 +58,28 @@ module wcj_gather
   localparam int RI = $clog2(RUNS);
   localparam int RETIRE_DEPTH = 4;
 
-  function automatic logic named(input loc_t loc, input logic [1:0] valid, input change_t [1:0] info);
-    return valid[loc.bank] && info[loc.bank].set == loc.set && info[loc.bank].ways[loc.way];
-  endfunction
-
   function automatic logic [MI-1:0] member_step(input logic [MI-1:0] index);
     return (index == MI'(MEMBERS - 1)) ? '0 : index + 1'b1;
   endfunction
 
-  logic [1:0] change_q_valid;
-  change_t [1:0] change_q;
-
   // member table
   logic [MEMBERS-1:0] m_valid;
-  logic [MEMBERS-1:0] m_marked;
   logic [MEMBERS-1:0] m_run_last;
+  logic [MEMBERS-1:0][LBA_W-1:0] m_lba;
   logic [MEMBERS-1:0][PTR_W-1:0] m_ptr;
   logic [MEMBERS-1:0][3:0] m_len_m1;
-  loc_t [MEMBERS-1:0] m_loc;
-  logic [MEMBERS-1:0][SEQ_W-1:0] m_seq;
+
+  // The sectors that a member sent and the log place they came from
+  function automatic retire_t member_retire(input logic [MI-1:0] index);
+    retire_t info;
+    info.set = m_lba[index][12:5];
+    info.tag = m_lba[index][LBA_W-1:13];
+    info.start = m_lba[index][3:0];
+    info.len_m1 = m_len_m1[index];
+    info.ptr = m_ptr[index];
+    return info;
+  endfunction
+
   logic [MI-1:0] m_head;
   logic [MI-1:0] m_tail;
   logic [MI:0] m_count;
@@ -157,8 +161,6 @@ module wcj_gather
   logic sent;
 
   // retires
-  logic [MI-1:0] end_index;
-  logic [3:0] end_sector;
   logic [MI-1:0] retire_index;
   logic [RI+MI:0] runs_to_retire;
   logic walk;
@@ -170,16 +172,6 @@ module wcj_gather
   logic [1:0][1:0] retire_fifo_out;
   logic [1:0][2:0] retire_fifo_count;
   logic [1:0] retire_push;
-
-  // Register the change broadcasts
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      change_q_valid <= '0;
-    end else begin
-      change_q_valid <= change_valid;
-    end
-    change_q <= change;
-  end
 
   // Member acceptance. A run is taken only with room for its largest size,
   // 12 members, so once its first member is in the rest follow without a
@@ -224,10 +216,9 @@ module wcj_gather
   // Member fields
   always_ff @(posedge clk) begin
     if (accept) begin
+      m_lba[m_tail] <= member.extent.lba;
       m_ptr[m_tail] <= member.extent.ptr;
       m_len_m1[m_tail] <= member.extent.len_m1;
-      m_loc[m_tail] <= member.extent.loc;
-      m_seq[m_tail] <= member.extent.seq;
       m_run_last[m_tail] <= member.last;
     end
     if (accept && member.first) begin
@@ -238,23 +229,14 @@ module wcj_gather
     end
   end
 
-  // Member state: held, marked by a change, freed
+  // Member state: held from acceptance until its retire is written back
   always_ff @(posedge clk) begin
     if (rst) begin
       m_valid <= '0;
       run_complete <= '0;
     end else begin
-      for (int i = 0; i < MEMBERS; i++) begin
-        if (m_valid[i] && named(m_loc[i], change_q_valid, change_q)) begin
-          m_marked[i] <= 1'b1;
-        end
-      end
       if (accept) begin
         m_valid[m_tail] <= 1'b1;
-        m_marked[m_tail] <= named(member.extent.loc, change_q_valid, change_q);
-      end
-      if (walk_step && m_marked[retire_index]) begin
-        m_valid[retire_index] <= 1'b0;
       end
       for (int b = 0; b < 2; b++) begin
         if (retire_done[b]) begin
@@ -270,14 +252,34 @@ module wcj_gather
     end
   end
 
+  // Held query: a member not yet retired shares a sector with the extent.
+  // An extent never leaves its chunk, so the chunk and the offset ranges
+  // decide. The window presents its offer in the cycle that it takes it and
+  // samples the answer in the next, so each member's compare is registered
+  // and only the OR of the valid ones falls in the window's cycle. No member
+  // is taken in the cycle of an offer, so the registered compare sees every
+  // member that is valid in the next.
+  logic [3:0] query_last;
+  logic [MEMBERS-1:0] overlap;
+  logic [MEMBERS-1:0] overlap_q;
+
+  assign query_last = held_query.lba[3:0] + held_query.len_m1;
+
   always_comb begin
-    held_by_gather = 1'b0;
     for (int i = 0; i < MEMBERS; i++) begin
-      if (m_valid[i] && m_loc[i] == held_query) begin
-        held_by_gather = 1'b1;
-      end
+      logic [3:0] member_last;
+      member_last = m_lba[i][3:0] + m_len_m1[i];
+      overlap[i] = m_lba[i][LBA_W-1:4] == held_query.lba[LBA_W-1:4]
+                && m_lba[i][3:0] <= query_last
+                && held_query.lba[3:0] <= member_last;
     end
   end
+
+  always_ff @(posedge clk) begin
+    overlap_q <= overlap;
+  end
+
+  assign held_by_gather = |(overlap_q & m_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -504,34 +506,25 @@ module wcj_gather
     end
   end
 
-  // Members whose last read beat has arrived
+  // Members that have left the table. A retire acts on the log place that
+  // the run read, so the log sectors stay in use until it is written back.
   always_ff @(posedge clk) begin
     if (rst) begin
-      end_index <= '0;
-      end_sector <= '0;
       gather_end <= 1'b0;
     end else begin
-      gather_end <= 1'b0;
-      if (r_valid && r_last) begin
-        if (end_sector == m_len_m1[end_index]) begin
-          gather_end <= 1'b1;
-          end_sector <= '0;
-          end_index <= member_step(end_index);
-        end else begin
-          end_sector <= end_sector + 1'b1;
-        end
-      end
+      gather_end <= head_free;
     end
   end
 
-  // Retire walk over the members of runs that have left
+  // Retire walk over every member of the runs that have left. Chunk bit 0
+  // of the member's LBA is its bank.
   assign walk = runs_to_retire != '0;
-  assign walk_bank = m_loc[retire_index].bank;
+  assign walk_bank = m_lba[retire_index][4];
   assign retire_slot_free[0] = (!retire_valid[0] || retire_ready[0]) && retire_fifo_count[0] != 3'(RETIRE_DEPTH);
   assign retire_slot_free[1] = (!retire_valid[1] || retire_ready[1]) && retire_fifo_count[1] != 3'(RETIRE_DEPTH);
-  assign walk_step = walk && (m_marked[retire_index] || retire_slot_free[walk_bank]);
-  assign retire_push[0] = walk_step && !m_marked[retire_index] && !walk_bank;
-  assign retire_push[1] = walk_step && !m_marked[retire_index] && walk_bank;
+  assign walk_step = walk && retire_slot_free[walk_bank];
+  assign retire_push[0] = walk_step && !walk_bank;
+  assign retire_push[1] = walk_step && walk_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -562,16 +555,14 @@ module wcj_gather
     end
     for (int b = 0; b < 2; b++) begin
       if (retire_push[b]) begin
-        retire[b].set <= m_loc[retire_index].set;
-        retire[b].way <= m_loc[retire_index].way;
-        retire[b].seq <= m_seq[retire_index];
+        retire[b] <= member_retire(retire_index);
       end
     end
   end
 
   // Retires complete in the order each bank took them
   for (genvar b = 0; b < 2; b++) begin : g_retire_check
-    assert property (@(posedge clk) disable iff (rst) retire_done[b] |-> retire_fifo_count[b] != '0 && retire_done_info[b].set == m_loc[retire_fifo[b][retire_fifo_out[b]]].set && retire_done_info[b].way == m_loc[retire_fifo[b][retire_fifo_out[b]]].way && retire_done_info[b].seq == m_seq[retire_fifo[b][retire_fifo_out[b]]]);
+    assert property (@(posedge clk) disable iff (rst) retire_done[b] |-> retire_fifo_count[b] != '0 && retire_done_info[b] == member_retire(retire_fifo[b][retire_fifo_out[b]]));
   end
 
   assign empty = m_count == '0 && run_used == '0 && !cand_valid && !ar_valid && slots_used == '0 && !out_valid && !skid_valid && retire_valid == '0;

@@ -57,8 +57,6 @@ module wcj_index_bank
     logic [3:0] start;
     logic [3:0] len_m1;
     logic [PTR_W-1:0] ptr;
-    logic [1:0] way;
-    logic [SEQ_W-1:0] seq;
   } op_t;
 
   logic squash;
@@ -140,25 +138,25 @@ module wcj_index_bank
   assign read_now = ordered_issue || retire_issue || scan_issue;
   assign op0_valid = read_now;
 
-  // select the read
+  // Select the read. A scan carries the retire's extent, which it ignores.
   always_comb begin
     op0 = '0;
-    op0.tag = ordered.tag;
-    op0.start = ordered.start;
-    op0.len_m1 = ordered.len_m1;
-    op0.ptr = ordered.ptr;
-    op0.way = retire.way;
-    op0.seq = retire.seq;
     if (ordered_issue) begin
       op0.insert = !ordered.lookup;
       op0.lookup = ordered.lookup;
       op0.set = ordered.set;
-    end else if (retire_issue) begin
-      op0.retire = 1'b1;
-      op0.set = retire.set;
+      op0.tag = ordered.tag;
+      op0.start = ordered.start;
+      op0.len_m1 = ordered.len_m1;
+      op0.ptr = ordered.ptr;
     end else begin
+      op0.retire = retire_issue;
       op0.scan = scan_issue;
-      op0.set = scan_set;
+      op0.set = retire_issue ? retire.set : scan_set;
+      op0.tag = retire.tag;
+      op0.start = retire.start;
+      op0.len_m1 = retire.len_m1;
+      op0.ptr = retire.ptr;
     end
   end
 
@@ -283,9 +281,10 @@ module wcj_index_bank
     .op_start(op3.start),
     .op_len_m1(op3.len_m1),
     .op_ptr(op3.ptr),
-    .op_way(op3.way),
-    .op_seq(op3.seq),
     .op_bucket(stage1_bucket),
+    .early_start(op2.start),
+    .early_len_m1(op2.len_m1),
+    .early_ptr(op2.ptr),
     .stage1_write(stage1_write),
     .stage1_set(stage1_set),
     .squash(squash),

@@ -15,9 +15,10 @@ module wcj_index_merge
   input  logic [3:0] op_start,
   input  logic [3:0] op_len_m1,
   input  logic [PTR_W-1:0] op_ptr,
-  input  logic [1:0] op_way,
-  input  logic [SEQ_W-1:0] op_seq,
   input  bucket_t op_bucket,
+  input  logic [3:0] early_start,
+  input  logic [3:0] early_len_m1,
+  input  logic [PTR_W-1:0] early_ptr,
 
   output logic stage1_write,
   output logic [SET_W-1:0] stage1_set,
@@ -36,6 +37,7 @@ module wcj_index_merge
 
   // stage 1 classification
   logic [3:0] new_last;
+  logic [4:0] new_after;
   logic new_at_segment_start;
   logic [PTR_W-1:0] new_end_ptr;
   logic [PTR_W-6:0] new_ptr_high_prev;
@@ -50,13 +52,32 @@ module wcj_index_merge
   logic [WAYS-1:0] ptr_follows;
   logic [WAYS-1:0] abut_left;
   logic [WAYS-1:0] abut_right;
-  logic [WAYS-1:0] retire_hit;
+  logic [3:0] base_low;
+  logic base_borrow;
+  logic [PTR_W-5:0] op_high_prev;
+  logic [PTR_W-5:0] op_high_next;
+  logic [4:0] way_base_low [WAYS];
+  logic [PTR_W-5:0] way_base_high [WAYS];
+  logic [WAYS-1:0] aligned;
+  logic [WAYS-1:0] op_mask;
+  logic retire_split;
   logic accept;
 
-  assign new_last = op_start + op_len_m1;
+  // Form the sums of the request a cycle ahead, from the operation that
+  // reaches stage 1 next, so that no carry chain of the request lies in
+  // series with the compare after the read
+  always_ff @(posedge clk) begin
+    new_last <= early_start + early_len_m1;
+    new_after <= {1'b0, early_start} + {1'b0, early_len_m1} + 5'd1;
+    new_end_ptr <= early_ptr + PTR_W'(early_len_m1) + PTR_W'(1);
+    new_ptr_high_prev <= early_ptr[PTR_W-1:5] - 1'b1;
+    base_low <= early_ptr[3:0] - early_start;
+    base_borrow <= early_ptr[3:0] < early_start;
+    op_high_prev <= early_ptr[PTR_W-1:4] - 1'b1;
+    op_high_next <= early_ptr[PTR_W-1:4] + 1'b1;
+  end
+
   assign new_at_segment_start = (op_ptr & seg_mask) == '0;
-  assign new_end_ptr = op_ptr + PTR_W'(op_len_m1) + PTR_W'(1);
-  assign new_ptr_high_prev = op_ptr[PTR_W-1:5] - 1'b1;
 
   // Compare way ptr + length with op_ptr without a 20-bit carry after the
   // read. The low five bits are added, and the high bits are compared with
@@ -86,12 +107,35 @@ module wcj_index_merge
           && ptr_follows[w]
           && !new_at_segment_start;
       abut_right[w] = same[w]
-          && {1'b0, new_last} + 5'd1 == {1'b0, op_bucket[w].start}
+          && new_after == {1'b0, op_bucket[w].start}
           && new_end_ptr == op_bucket[w].ptr
           && (op_bucket[w].ptr & seg_mask) != '0;
-      retire_hit[w] = op_bucket[w].valid && op_bucket[w].seq == op_seq && op_way == 2'(w);
     end
   end
+
+  // A way is aligned with a retire when it maps every sector to the log
+  // sector that the run read, that is ptr - start is equal. Compare without
+  // a 20-bit carry after the read: the low four bits of op_ptr - op_start
+  // are added to the way's start, and the high bits are compared with
+  // op_ptr's, less or plus one.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_base_low[w] = {1'b0, base_low} + {1'b0, op_bucket[w].start};
+      if (way_base_low[w][4] && !base_borrow) begin
+        way_base_high[w] = op_high_next;
+      end else if (!way_base_low[w][4] && base_borrow) begin
+        way_base_high[w] = op_high_prev;
+      end else begin
+        way_base_high[w] = op_ptr[PTR_W-1:4];
+      end
+      aligned[w] = op_bucket[w].ptr[3:0] == way_base_low[w][3:0] && op_bucket[w].ptr[PTR_W-1:4] == way_base_high[w];
+    end
+  end
+
+  // A retire acts only on aligned ways, trims them like an insert and never
+  // merges or splits. A way that holds the range on both sides is left.
+  assign op_mask = op_retire ? aligned : '1;
+  assign retire_split = op_retire && |(contains & aligned);
 
   // Drop an insert behind an insert that found its bucket full, because
   // ordered requests may not pass it.
@@ -105,9 +149,8 @@ module wcj_index_merge
   logic [TAG_W-1:0] s1_tag;
   logic [3:0] s1_start;
   logic [3:0] s1_last;
+  logic [3:0] s1_len_m1;
   logic [PTR_W-1:0] s1_ptr;
-  logic [1:0] s1_way;
-  logic [SEQ_W-1:0] s1_seq;
   bucket_t s1_bucket;
   logic [WAYS-1:0] s1_covered;
   logic [WAYS-1:0] s1_contains;
@@ -115,7 +158,8 @@ module wcj_index_merge
   logic [WAYS-1:0] s1_cut_tail;
   logic [WAYS-1:0] s1_abut_left;
   logic [WAYS-1:0] s1_abut_right;
-  logic [WAYS-1:0] s1_retire_hit;
+  logic s1_retire_split;
+  logic [4:0] s1_head_offset [WAYS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,32 +176,33 @@ module wcj_index_merge
     s1_tag <= op_tag;
     s1_start <= op_start;
     s1_last <= new_last;
+    s1_len_m1 <= op_len_m1;
     s1_ptr <= op_ptr;
-    s1_way <= op_way;
-    s1_seq <= op_seq;
     s1_bucket <= op_bucket;
-    s1_covered <= covered;
-    s1_contains <= contains;
-    s1_cut_head <= cut_head;
-    s1_cut_tail <= cut_tail;
-    s1_abut_left <= abut_left;
-    s1_abut_right <= abut_right;
-    s1_retire_hit <= retire_hit;
+    s1_covered <= covered & op_mask;
+    s1_contains <= contains & {WAYS{!op_retire}};
+    s1_cut_head <= cut_head & op_mask;
+    s1_cut_tail <= cut_tail & op_mask;
+    s1_abut_left <= abut_left & {WAYS{!op_retire}};
+    s1_abut_right <= abut_right & {WAYS{!op_retire}};
+    s1_retire_split <= retire_split;
+    for (int w = 0; w < WAYS; w++) begin
+      s1_head_offset[w] <= new_after - {1'b0, op_bucket[w].start};
+    end
   end
 
   assign stage1_set = s1_set;
 
-  // stage 2 remainders of trimmed ways
+  // Stage 2 remainders of trimmed ways. The head remainder's offset into
+  // the way comes from stage 1, so that only the pointer sum is left here.
   logic [3:0] head_len [WAYS];
-  logic [4:0] head_offset [WAYS];
   logic [PTR_W-1:0] head_ptr [WAYS];
   logic [3:0] tail_len [WAYS];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       head_len[w] = s1_bucket[w].start + s1_bucket[w].len_m1 - s1_last - 4'd1;
-      head_offset[w] = {1'b0, s1_last} + 5'd1 - {1'b0, s1_bucket[w].start};
-      head_ptr[w] = s1_bucket[w].ptr + PTR_W'(head_offset[w]);
+      head_ptr[w] = s1_bucket[w].ptr + PTR_W'(s1_head_offset[w]);
       tail_len[w] = s1_start - s1_bucket[w].start - 4'd1;
     end
   end
@@ -169,6 +214,7 @@ module wcj_index_merge
   logic [WAYS-1:0] free;
   logic [WAYS-1:0] first_free;
   logic [WAYS-1:0] second_free;
+  logic [WAYS-1:0] merged_way;
   logic split;
   logic [2:0] kept_count;
   logic overflow;
@@ -189,6 +235,18 @@ module wcj_index_merge
   assign second_free = (free & ~first_free) & (~(free & ~first_free) + 1'b1);
   assign split = |s1_contains;
   assign overflow = kept_count == 3'd4 || (kept_count == 3'd3 && split);
+
+  // Keep a merged entry in the way of the entry it grew from, so that its
+  // location stays the same where it can
+  always_comb begin
+    if (|s1_abut_left) begin
+      merged_way = s1_abut_left;
+    end else if (|s1_abut_right) begin
+      merged_way = s1_abut_right;
+    end else begin
+      merged_way = first_free;
+    end
+  end
 
   // stage 2 merged and split entries
   logic [3:0] left_start;
@@ -247,12 +305,7 @@ module wcj_index_merge
     for (int w = 0; w < WAYS; w++) begin
       new_bucket[w] = s1_bucket[w];
       changed[w] = 1'b0;
-      if (s1_retire) begin
-        if (s1_retire_hit[w]) begin
-          new_bucket[w] = '0;
-          changed[w] = 1'b1;
-        end
-      end else if (first_free[w]) begin
+      if (s1_insert && merged_way[w]) begin
         new_bucket[w] = merged_entry;
         changed[w] = 1'b1;
       end else if (split && second_free[w]) begin
@@ -275,19 +328,20 @@ module wcj_index_merge
     end
   end
 
-  // sequence counter
-  logic commit_insert;
-
-  assign commit_insert = s1_live && s1_insert && !overflow;
+  // sequence counter, advanced at every write-back
   assign stage1_write = s1_live && (s1_retire || !overflow);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_seq <= '0;
-    end else if (commit_insert) begin
+    end else if (stage1_write) begin
       next_seq <= next_seq + 1'b1;
     end
   end
+
+  // A retire never finds its range strictly inside an aligned way, because
+  // an entry grows only to the right once its run has been released
+  assert property (@(posedge clk) disable iff (rst) s1_live && s1_retire |-> !s1_retire_split);
 
   // stage-2 register
   logic s2_valid;
@@ -301,8 +355,10 @@ module wcj_index_merge
   logic [WAYS-1:0] s2_old_valid;
   logic [PTR_W-1:0] s2_old_ptr [WAYS];
   logic [3:0] s2_old_len_m1 [WAYS];
-  logic [1:0] s2_way;
-  logic [SEQ_W-1:0] s2_seq;
+  logic [TAG_W-1:0] s2_tag;
+  logic [3:0] s2_start;
+  logic [3:0] s2_len_m1;
+  logic [PTR_W-1:0] s2_ptr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -322,8 +378,10 @@ module wcj_index_merge
     s2_set <= s1_set;
     s2_bucket <= new_bucket;
     s2_changed <= changed;
-    s2_way <= s1_way;
-    s2_seq <= s1_seq;
+    s2_tag <= s1_tag;
+    s2_start <= s1_start;
+    s2_len_m1 <= s1_len_m1;
+    s2_ptr <= s1_ptr;
     for (int w = 0; w < WAYS; w++) begin
       s2_old_valid[w] <= s1_bucket[w].valid;
       s2_old_ptr[w] <= s1_bucket[w].ptr;
@@ -341,8 +399,10 @@ module wcj_index_merge
   assign result_bucket = s2_bucket;
 
   assign result_retire_info.set = s2_set;
-  assign result_retire_info.way = s2_way;
-  assign result_retire_info.seq = s2_seq;
+  assign result_retire_info.tag = s2_tag;
+  assign result_retire_info.start = s2_start;
+  assign result_retire_info.len_m1 = s2_len_m1;
+  assign result_retire_info.ptr = s2_ptr;
 
   assign change.set = s2_set;
   assign change.ways = s2_changed & s2_old_valid;

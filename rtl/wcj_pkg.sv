@@ -82,11 +82,13 @@ package wcj_pkg;
     bucket_t bucket;
   } bank_rsp_t;
 
-  // retire of one destaged entry
+  // retire of one destaged run member: the sectors it sent and their log place
   typedef struct packed {
     logic [SET_W-1:0] set;
-    logic [1:0] way;
-    logic [SEQ_W-1:0] seq;
+    logic [TAG_W-1:0] tag;
+    logic [3:0] start;
+    logic [3:0] len_m1;
+    logic [PTR_W-1:0] ptr;
   } retire_t;
 
   // ways of one bucket that a write-back changed or removed

@@ -68,11 +68,16 @@ module wcj_top
     .rst_sync_n(rst_sync_n)
   );
 
-  // Register the core reset, so that the synchroniser's output drives only
-  // the port gates and this flop, and the wide reset fan-out gets a cycle
+  // Hold the core reset one cycle past the synchroniser's release. The
+  // synchroniser's output drives only this gate and the port gates, so the
+  // wide reset fan-out stays off the port paths.
+  logic rst_hold;
+
   always_ff @(posedge clk) begin
-    rst <= !rst_sync_n;
+    rst_hold <= !rst_sync_n;
   end
+
+  assign rst = rst_hold || !rst_sync_n;
 
   // Clear the index after reset, then open the ports
   typedef enum logic [1:0] {
@@ -542,7 +547,7 @@ module wcj_top
   logic offer_ready;
   extent_t offer;
   logic offer_force;
-  loc_t held_query;
+  extent_t held_query;
   logic held_by_gather;
   logic member_valid;
   logic member_ready;

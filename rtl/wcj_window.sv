@@ -15,7 +15,7 @@ module wcj_window
   input  extent_t offer,
   input  logic offer_force,
 
-  output loc_t held_query,
+  output extent_t held_query,
   input  logic held_by_gather,
 
   input  logic [1:0] change_valid,
@@ -397,7 +397,9 @@ module wcj_window
     end
   end
 
-  assign held_query = pending.loc;
+  // Ask the gather about an offer in the cycle it is taken, and take the
+  // answer in the compare cycle
+  assign held_query = offer;
 
   // Sequencer
   always_comb begin
@@ -522,6 +524,10 @@ module wcj_window
 
   // The gather takes a run without a pause once its first member is in
   assert property (@(posedge clk) disable iff (rst) member_valid && !member.first |-> member_ready);
+
+  // The gather answers a held query for the members it held before the
+  // offer's cycle, so no member may enter it in that cycle
+  assert property (@(posedge clk) disable iff (rst) !(accept && member_take));
 
   // An offer is accepted only with room for it
   assert property (@(posedge clk) disable iff (rst) insert_go |-> !occupied[DEPTH-1]);

@@ -5,7 +5,7 @@
 module xcheck_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic tck = 1'b0;
   logic trst_n = 1'b0;
   logic host_cmd_valid = 1'b0;
@@ -131,6 +131,8 @@ module xcheck_tb;
   endtask
 
   initial begin
+    #0.2;
+    rst_n = 1'b0;
     $display("xcheck: reset asserted");
     repeat (100) @(posedge clk);
     #0.1;

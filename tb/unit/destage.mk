@@ -33,9 +33,11 @@ $(DESTAGE_CELLS):
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) > $@
 
 $(DESTAGE_DIR)/window%/Vwindow_tb: $(WINDOW_UNIT_FILES) $(DESTAGE_CELLS)
+	mkdir -p $(@D)
 	$(DESTAGE_VERILATOR) --top-module window_tb -GDEPTH=$* --Mdir $(@D) -o Vwindow_tb $^
 
 $(DESTAGE_DIR)/gather/Vgather_tb: $(GATHER_UNIT_FILES)
+	mkdir -p $(@D)
 	$(DESTAGE_VERILATOR) --top-module gather_tb --Mdir $(@D) -o Vgather_tb $^
 
 .PHONY: unit-window unit-gather unit-destage

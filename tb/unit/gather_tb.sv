@@ -59,7 +59,7 @@ module gather_tb;
   logic member_valid;
   logic member_ready;
   member_t member;
-  loc_t held_query;
+  extent_t held_query;
   logic held_by_gather;
   logic [1:0] change_valid;
   change_t [1:0] change;
@@ -195,8 +195,11 @@ module gather_tb;
   int accepted = 0;
   int in_run = 0;
   logic [LBA_W-1:0] next_lba = 36'h0_0100_0000;
-  bit [2047:0] loc_busy;
-  int loc_free_at [2048];
+  int held_samples = 0;
+  int held_overlaps = 0;
+  extent_t query_d1 = '0;
+  int last_accept = -10;
+  int marked_retired = 0;
 
   // backend stream check
   int be_record = 0;
@@ -240,15 +243,70 @@ module gather_tb;
   int measure_from = 0;
   int measure_sectors = 0;
 
+  // The retire that a member must send: its sectors and their log place
+  function automatic retire_t retire_of(member_t m);
+    retire_t info;
+    info.set = m.extent.lba[12:5];
+    info.tag = m.extent.lba[LBA_W-1:13];
+    info.start = m.extent.lba[3:0];
+    info.len_m1 = m.extent.len_m1;
+    info.ptr = m.extent.ptr;
+    return info;
+  endfunction
+
   function automatic int find_record(logic bank, retire_t info, bit want_retired);
     for (int k = first_open; k < records.size(); k++) begin
-      if (records[k].m.extent.loc.bank == bank && records[k].m.extent.loc.set == info.set && records[k].m.extent.loc.way == info.way && records[k].m.extent.seq == info.seq) begin
+      if (records[k].m.extent.lba[4] == bank && retire_of(records[k].m) == info) begin
         if ((records[k].retire_cycle >= 0) == want_retired) begin
           return k;
         end
       end
     end
     return -1;
+  endfunction
+
+  // Two extents share a sector
+  function automatic bit overlaps(extent_t a, extent_t b);
+    return a.lba <= b.lba + LBA_W'(b.len_m1) && b.lba <= a.lba + LBA_W'(a.len_m1);
+  endfunction
+
+  // A query near a member: the member, part of it, its neighbour in the
+  // chunk, the same offsets in the next chunk, or anywhere
+  function automatic extent_t near_query(member_t m);
+    extent_t q;
+    int first;
+    int last;
+    int start;
+    q = m.extent;
+    first = int'(m.extent.lba[3:0]);
+    last = first + int'(m.extent.len_m1);
+    case ($urandom_range(0, 4))
+      0: begin
+      end
+      1: begin
+        start = int'($urandom_range(first, last));
+        q.lba[3:0] = 4'(start);
+        q.len_m1 = 4'($urandom_range(0, 15 - start));
+      end
+      2: begin
+        if (last < 15) begin
+          q.lba[3:0] = 4'(last + 1);
+          q.len_m1 = 4'($urandom_range(0, 14 - last));
+        end else if (first > 0) begin
+          start = int'($urandom_range(0, first - 1));
+          q.lba[3:0] = 4'(start);
+          q.len_m1 = 4'(first - 1 - start);
+        end
+      end
+      3: begin
+        q.lba[LBA_W-1:4] = ($urandom_range(0, 1) == 0) ? q.lba[LBA_W-1:4] + 1'b1 : q.lba[LBA_W-1:4] - 1'b1;
+      end
+      default: begin
+        q.lba = {$urandom_range(0, 15), $urandom};
+        q.len_m1 = 4'($urandom_range(0, 15 - int'(q.lba[3:0])));
+      end
+    endcase
+    return q;
   endfunction
 
   // Build one run of contiguous members behind the head
@@ -268,13 +326,13 @@ module gather_tb;
       int loc;
       int ptr;
       len = single_sector != 0 ? 1 : 1 + int'($urandom_range(0, 15));
+      if (len > 16 - int'(lba[3:0])) begin
+        len = 16 - int'(lba[3:0]);
+      end
       if (total + len > RUN_MAX) begin
         break;
       end
-      do begin
-        loc = int'($urandom_range(0, 2047));
-      end while (loc_busy[loc] || loc_free_at[loc] > cycle);
-      loc_busy[loc] = 1'b1;
+      loc = int'($urandom_range(0, 2047));
       if (int'($urandom_range(0, 99)) < near_percent) begin
         ptr = (int'(head[PTR_W-1:0]) - len - int'($urandom_range(0, 400))) & (RING - 1);
       end else begin
@@ -307,6 +365,9 @@ module gather_tb;
   task automatic step();
     logic [1:0] next_change_valid;
     change_t [1:0] next_change;
+    bit took_last_cycle;
+
+    took_last_cycle = last_accept == cycle - 1;
 
     if (cycle < trace_cycles) begin
       $display("  trace %0d: member %b/%b ar %b/%b r %b%b be %b/%b retire %b/%b done %b", cycle, member_valid, member_ready, axi_arvalid, axi_arready, axi_rvalid, axi_rid, be_valid, be_ready, retire_valid, retire_ready, retire_done);
@@ -327,6 +388,7 @@ module gather_tb;
       r.done_cycle = -1;
       records.push_back(r);
       accepted++;
+      last_accept = cycle;
       void'(offer_q.pop_front());
       in_run = !member.last;
     end else if (member_valid && !member.first) begin
@@ -335,10 +397,13 @@ module gather_tb;
     if (gather_start) begin
       gather_start_pulses++;
     end
+    // A member ends, in member order, once its retire has been written back
     if (gather_end) begin
       gather_end_pulses++;
       if (gather_end_pulses > gather_start_pulses) begin
         fail("gather_end ahead of gather_start");
+      end else if (records[gather_end_pulses - 1].done_cycle < 0 || records[gather_end_pulses - 1].done_cycle >= cycle) begin
+        fail($sformatf("gather_end for member lba %09x before its retire was written back", records[gather_end_pulses - 1].m.extent.lba));
       end
     end
 
@@ -351,32 +416,29 @@ module gather_tb;
       end
     end
 
-    // held query answer
-    begin
-      int holders;
-      int definite;
-      holders = 0;
-      definite = 0;
+    // Held query answer, a cycle after the query: a member shares a sector
+    // with it from the cycle after its acceptance up to its retire's
+    // write-back. A member taken in the query's own cycle is not compared,
+    // and the window never takes one then, so that cycle is not checked.
+    if (!took_last_cycle) begin
+      bit held;
+      held = 1'b0;
       for (int k = first_open; k < records.size(); k++) begin
-        if (records[k].m.extent.loc == held_query && records[k].accept_cycle < cycle) begin
-          if (records[k].sent_cycle < 0 || records[k].sent_cycle >= cycle) begin
-            definite = 1;
-          end else if (records[k].done_cycle < 0 || records[k].done_cycle >= cycle) begin
-            if (records[k].mark_cycle < 0) begin
-              definite = 1;
-            end else begin
-              holders = 1;
-            end
-          end
+        if (records[k].accept_cycle < cycle - 1 && (records[k].done_cycle < 0 || records[k].done_cycle >= cycle)
+            && overlaps(records[k].m.extent, query_d1)) begin
+          held = 1'b1;
         end
       end
-      if (definite != 0 && !held_by_gather) begin
-        fail($sformatf("loc %03x held but held_by_gather low", held_query));
+      held_samples++;
+      held_overlaps += int'(held);
+      if (held && !held_by_gather) begin
+        fail($sformatf("lba %09x count %0d overlaps a member, but held_by_gather is low", query_d1.lba, query_d1.len_m1 + 1));
       end
-      if (definite == 0 && holders == 0 && held_by_gather && !loc_busy[int'(held_query)] && loc_free_at[int'(held_query)] <= cycle + 100) begin
-        fail($sformatf("loc %03x not held but held_by_gather high", held_query));
+      if (!held && held_by_gather) begin
+        fail($sformatf("lba %09x count %0d overlaps no member, but held_by_gather is high", query_d1.lba, query_d1.len_m1 + 1));
       end
     end
+    query_d1 = held_query;
 
     // backend stream against the log image
     if (be_valid && be_ready) begin
@@ -443,7 +505,7 @@ module gather_tb;
       sector_sent_pulses++;
     end
 
-    // retires, only for unmarked members of runs that have left
+    // retires of every member of the runs that have left, marked or not
     for (int b = 0; b < 2; b++) begin
       if (retire_valid[b] && retire_ready[b]) begin
         int k;
@@ -451,15 +513,14 @@ module gather_tb;
         k = find_record(1'(b), retire[b], 1'b0);
         retires_seen++;
         if (k < 0) begin
-          fail($sformatf("retire of bank %0d set %02x way %0d seq %0d that no member holds", b, retire[b].set, retire[b].way, retire[b].seq));
+          fail($sformatf("retire of bank %0d set %02x tag %06x start %0d count %0d ptr %05x that no member holds", b,
+                         retire[b].set, retire[b].tag, retire[b].start, retire[b].len_m1 + 1, retire[b].ptr));
         end else begin
           records[k].retire_cycle = cycle;
           if (records[k].sent_cycle < 0) begin
             fail("retire before the run left");
           end
-          if (records[k].mark_cycle >= 0 && records[k].mark_cycle < records[k].sent_cycle) begin
-            fail("retire of a member marked by a change");
-          end
+          marked_retired += int'(records[k].mark_cycle >= 0);
         end
         d.info = retire[b];
         d.due = cycle + 4 + int'($urandom_range(0, 3));
@@ -489,12 +550,8 @@ module gather_tb;
       retire_ready[b] <= $urandom_range(0, 9) < 7;
     end
 
-    // close records whose life is over
-    while (first_open < records.size() && records[first_open].sent_cycle >= 0 && (records[first_open].done_cycle >= 0 || (records[first_open].mark_cycle >= 0 && (records[first_open].mark_cycle < records[first_open].sent_cycle || cycle > records[first_open].sent_cycle + 400)))) begin
-      int loc;
-      loc = int'(records[first_open].m.extent.loc);
-      loc_busy[loc] = 1'b0;
-      loc_free_at[loc] = cycle + 200;
+    // close records whose retire is written back and whose end has passed
+    while (first_open < records.size() && records[first_open].done_cycle >= 0 && first_open < gather_end_pulses) begin
       first_open++;
     end
 
@@ -619,13 +676,16 @@ module gather_tb;
     change_valid <= next_change_valid;
     change <= next_change;
 
-    // held queries: members in the gather, or any location
-    if ($urandom_range(0, 1) == 0 && records.size() > 0) begin
+    // held queries: near a member still in the gather, near a recent one, or anywhere
+    begin
       int pick;
-      pick = int'($urandom_range(0, records.size() - 1));
-      held_query <= records[pick].m.extent.loc;
-    end else begin
-      held_query <= loc_t'($urandom_range(0, 2047));
+      pick = -1;
+      if ($urandom_range(0, 3) != 0 && records.size() > first_open) begin
+        pick = first_open + int'($urandom_range(0, records.size() - first_open - 1));
+      end else if (records.size() > 0) begin
+        pick = records.size() - 1 - int'($urandom_range(0, records.size() > 40 ? 39 : records.size() - 1));
+      end
+      held_query <= (pick >= 0) ? near_query(records[pick].m) : '0;
     end
 
     // backend readiness in stretches
@@ -672,10 +732,6 @@ module gather_tb;
     void'($urandom(seed));
     $display("gather unit bench: %0d members, seed %0d, %0d cycles, latency %0d to %0d", MEMBERS, seed, cycles, latency_min, latency_max);
 
-    for (int i = 0; i < 2048; i++) begin
-      loc_free_at[i] = 0;
-    end
-    loc_busy = '0;
     last_ready[0] = 0;
     last_ready[1] = 0;
     head = (PTR_W+1)'(RING / 2 + 100);
@@ -737,11 +793,12 @@ module gather_tb;
       fail($sformatf("%0d error beats sent, %0d r_error pulses", errors_sent, errors_seen));
     end
     for (int k = 0; k < records.size(); k++) begin
-      if (records[k].mark_cycle < 0 && records[k].retire_cycle < 0) begin
-        fail($sformatf("unmarked member lba %09x never retired", records[k].m.extent.lba));
+      if (records[k].retire_cycle < 0) begin
+        fail($sformatf("member lba %09x never retired", records[k].m.extent.lba));
       end
     end
     $display("  %0d cycles, %0d runs, %0d members, %0d sectors, %0d retires, %0d reads", cycle, runs_sent_seen, accepted, sectors_sent_seen, retires_seen, reads_done);
+    $display("  %0d retires of members named by a change, %0d of %0d held queries overlapped a member", marked_retired, held_overlaps, held_samples);
     if (errors == 0 && runs_sent_seen > 0) begin
       $display("UNIT PASS");
     end else begin

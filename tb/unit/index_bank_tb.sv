@@ -142,6 +142,10 @@ module index_bank_tb;
   int insert_insert_4 = 0;
   int insert_retire_2 = 0;
   int retire_insert_2 = 0;
+  int dropped_inserts = 0;
+  int dropped_retires = 0;
+  int retire_trims = 0;
+  int retire_wide = 0;
 
   // generator state
   int log_head = 0;
@@ -175,6 +179,21 @@ module index_bank_tb;
     return int'(ptr) >> SEG_BITS;
   endfunction
 
+  // An entry and a retire place the same sector at the same log sector
+  function automatic bit aligned(input entry_t e, input retire_t r);
+    return e.ptr - PTR_W'(e.start) == r.ptr - PTR_W'(r.start);
+  endfunction
+
+  function automatic retire_t retire_of(input int set, input entry_t e);
+    retire_t r;
+    r.set = SET_W'(set);
+    r.tag = e.tag;
+    r.start = e.start;
+    r.len_m1 = e.len_m1;
+    r.ptr = e.ptr;
+    return r;
+  endfunction
+
   // Plan an insert on a bucket. Returns 0 when the result needs more than
   // four ways, and counts merges and splits when asked to.
   function automatic bit plan_insert(input entry_t old [WAYS], input bank_req_t r,
@@ -192,6 +211,9 @@ module index_bank_tb;
     int used;
     int placed;
     bit merged;
+    int left_way;
+    int right_way;
+    int merged_way;
     s = int'(r.start);
     e = s + int'(r.len_m1);
     merged_first = s;
@@ -200,6 +222,8 @@ module index_bank_tb;
     has_split = 1'b0;
     split_piece = '0;
     merged = 1'b0;
+    left_way = -1;
+    right_way = -1;
     for (int w = 0; w < WAYS; w++) begin
       keep[w] = old[w].valid;
       piece[w] = old[w];
@@ -215,11 +239,13 @@ module index_bank_tb;
             merged_first = a;
             merged_ptr = old[w].ptr;
             merged = 1'b1;
+            left_way = w;
           end else if (e + 1 == a && r.ptr + PTR_W'(r.len_m1) + PTR_W'(1) == old[w].ptr
                        && (old[w].ptr & seg_mask) != 0) begin
             keep[w] = 1'b0;
             merged_last = b;
             merged = 1'b1;
+            right_way = w;
           end
         end else begin
           bit left;
@@ -250,14 +276,19 @@ module index_bank_tb;
     if (used > WAYS) begin
       return 1'b0;
     end
+    // A merged entry stays in the way of the entry it grew from. Otherwise
+    // the new entry takes the first free way and a split remainder the next.
+    merged_way = left_way >= 0 ? left_way : right_way;
     placed = 0;
     for (int w = 0; w < WAYS; w++) begin
       if (keep[w]) begin
         result[w] = piece[w];
-      end else if (placed == 0) begin
+      end else if (w == merged_way) begin
+        result[w] = make_entry(r.tag, merged_first, merged_last, merged_ptr, seq);
+      end else if (merged_way < 0 && placed == 0) begin
         result[w] = make_entry(r.tag, merged_first, merged_last, merged_ptr, seq);
         placed = 1;
-      end else if (placed == 1 && has_split) begin
+      end else if (merged_way < 0 && placed == 1 && has_split) begin
         result[w] = split_piece;
         placed = 2;
       end
@@ -284,8 +315,8 @@ module index_bank_tb;
     seg_ref[segment_of(ptr)]++;
   endfunction
 
-  function automatic void map_remove(input int set, input entry_t e);
-    for (int offset = int'(e.start); offset <= entry_last(e); offset++) begin
+  function automatic void map_remove(input int set, input entry_t e, input int first, input int last);
+    for (int offset = first; offset <= last; offset++) begin
       bit [26:0] key;
       key = {e.tag, 4'(offset)};
       if (!sector_map[set].exists(key)) begin
@@ -436,21 +467,53 @@ module index_bank_tb;
     inserts++;
   endfunction
 
-  // apply a retire at its write-back
+  // Apply a retire at its write-back. Every way that maps the retired
+  // sectors to the same log sectors loses them, and nothing else changes.
   function automatic void apply_retire(input retire_t r);
     entry_t old_ways [WAYS];
     entry_t new_ways [WAYS];
     int set;
+    int s;
+    int e;
+    int ways_hit;
     set = int'(r.set);
+    s = int'(r.start);
+    e = s + int'(r.len_m1);
     old_ways = ref_bucket[set];
     new_ways = old_ways;
-    if (old_ways[r.way].valid && old_ways[r.way].seq == r.seq) begin
-      map_remove(set, old_ways[r.way]);
-      new_ways[r.way] = '0;
-      retire_hits++;
+    ways_hit = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      entry_t old;
+      int a;
+      int b;
+      old = old_ways[w];
+      a = int'(old.start);
+      b = entry_last(old);
+      if (!old.valid || old.tag != r.tag || !aligned(old, r) || b < s || a > e) begin
+        continue;
+      end
+      if (a < s && b > e) begin
+        fail($sformatf("retire of set %0d lies strictly inside way %0d", set, w));
+        continue;
+      end
+      ways_hit++;
+      retire_trims += int'(a < s || b > e);
+      if (a >= s && b <= e) begin
+        map_remove(set, old, a, b);
+        new_ways[w] = '0;
+      end else if (a >= s) begin
+        map_remove(set, old, a, e);
+        new_ways[w] = make_entry(old.tag, e + 1, b, old.ptr + PTR_W'(e + 1 - a), ref_seq);
+      end else begin
+        map_remove(set, old, s, b);
+        new_ways[w] = make_entry(old.tag, a, s - 1, old.ptr, ref_seq);
+      end
     end
+    retire_hits += int'(ways_hit > 0);
+    retire_wide += int'(ways_hit > 1);
     check_write_back(set, old_ways, new_ways);
     ref_bucket[set] = new_ways;
+    ref_seq = ref_seq + 1'b1;
     check_sectors(set);
     retires++;
   endfunction
@@ -662,26 +725,92 @@ module index_bank_tb;
     end
   endfunction
 
-  // Destage the oldest entry of a full bucket after a short delay
+  // Destage the oldest entry of a full bucket after a short delay. The
+  // stalled insert holds every ordered request of the bank until a retire to
+  // its set is written back, so when no other retire to the set is on its
+  // way this one comes before every insert in flight, and it may take an
+  // entry that those inserts meet.
   function automatic void schedule_destage(input int set);
     int oldest;
+    int clean;
     logic [SEQ_W-1:0] age;
+    logic [SEQ_W-1:0] clean_age;
     oldest = -1;
+    clean = -1;
     age = '0;
+    clean_age = '0;
     for (int w = 0; w < WAYS; w++) begin
       if (ref_bucket[set][w].valid && (oldest < 0 || ref_seq - ref_bucket[set][w].seq > age)) begin
         oldest = w;
         age = ref_seq - ref_bucket[set][w].seq;
       end
+      if (ref_bucket[set][w].valid && !meets_insert(retire_of(set, ref_bucket[set][w]))
+          && (clean < 0 || ref_seq - ref_bucket[set][w].seq > clean_age)) begin
+        clean = w;
+        clean_age = ref_seq - ref_bucket[set][w].seq;
+      end
     end
-    if (oldest >= 0) begin
+    if (clean < 0 && !retire_outstanding(set)) begin
+      clean = oldest;
+    end
+    if (clean >= 0) begin
       scheduled_t item;
-      item.retire.set = SET_W'(set);
-      item.retire.way = 2'(oldest);
-      item.retire.seq = ref_bucket[set][oldest].seq;
+      item.retire = retire_of(set, ref_bucket[set][clean]);
       item.due = 32'(cycle + 3 + int'($urandom_range(0, 40)));
       retire_scheduled.push_back(item);
     end
+  endfunction
+
+  function automatic bit retire_outstanding(input int set);
+    bit found;
+    found = retire_valid && retire.set == SET_W'(set);
+    foreach (retire_scheduled[i]) begin
+      found |= retire_scheduled[i].retire.set == SET_W'(set);
+    end
+    foreach (retire_pending[i]) begin
+      found |= retire_pending[i].set == SET_W'(set);
+    end
+    foreach (retire_accepted[i]) begin
+      found |= retire_accepted[i].set == SET_W'(set);
+    end
+    return found;
+  endfunction
+
+  // The log never gives a sector that a run has read to a new write before
+  // the run's retire, and a released entry grows only to the right. Traffic
+  // that breaks this is dropped: an insert at the log alignment of a retire
+  // still to be written back that starts before the retire's range ends, or
+  // a retire that meets such an insert.
+  function automatic bit clashes(input bank_req_t q, input retire_t r);
+    return !q.lookup && q.set == r.set && q.tag == r.tag && q.ptr - PTR_W'(q.start) == r.ptr - PTR_W'(r.start)
+        && q.start <= r.start + r.len_m1;
+  endfunction
+
+  function automatic bit meets_retire(input bank_req_t q);
+    bit found;
+    found = retire_valid && clashes(q, retire);
+    foreach (retire_scheduled[i]) begin
+      found |= clashes(q, retire_scheduled[i].retire);
+    end
+    foreach (retire_pending[i]) begin
+      found |= clashes(q, retire_pending[i]);
+    end
+    foreach (retire_accepted[i]) begin
+      found |= clashes(q, retire_accepted[i]);
+    end
+    return found;
+  endfunction
+
+  function automatic bit meets_insert(input retire_t r);
+    bit found;
+    found = req_valid && clashes(req, r);
+    foreach (ordered_pending[i]) begin
+      found |= clashes(ordered_pending[i], r);
+    end
+    foreach (ordered_accepted[i]) begin
+      found |= clashes(ordered_accepted[i].req, r);
+    end
+    return found;
   endfunction
 
   // driver, on the falling edge
@@ -783,6 +912,10 @@ module index_bank_tb;
 
   function automatic void push_insert(input int set, input logic [TAG_W-1:0] tag, input int first,
                                       input int count, input int ptr);
+    if (meets_retire(insert_req(set, tag, first, count, ptr))) begin
+      dropped_inserts++;
+      return;
+    end
     ordered_pending.push_back(insert_req(set, tag, first, count, ptr));
     last_tag[set] = tag;
     last_end[set] = first + count - 1;
@@ -797,12 +930,23 @@ module index_bank_tb;
     ordered_pending.push_back(lookup_req(set));
   endfunction
 
-  function automatic void push_retire(input int set, input int way, input logic [SEQ_W-1:0] seq);
-    retire_t r;
-    r.set = SET_W'(set);
-    r.way = 2'(way);
-    r.seq = seq;
+  function automatic void push_retire(input retire_t r);
+    if (meets_insert(r)) begin
+      dropped_retires++;
+      return;
+    end
     retire_pending.push_back(r);
+  endfunction
+
+  // retire of the entry that a way holds now
+  function automatic void push_retire_way(input int set, input int way);
+    push_retire(retire_of(set, ref_bucket[set][way]));
+  endfunction
+
+  // A log place far from the test's ring, which no entry is aligned with
+  function automatic retire_t misplaced(input retire_t r);
+    r.ptr[PTR_W-1] = !r.ptr[PTR_W-1];
+    return r;
   endfunction
 
   function automatic void push_scan(input int set);
@@ -881,7 +1025,7 @@ module index_bank_tb;
     push_scan(10);
     wait_idle();
     expect_equal("scan response after the request", scan_cycles[$] - scan_fire_cycles[$], 3);
-    push_retire(10, 0, ref_bucket[10][0].seq);
+    push_retire_way(10, 0);
     wait_idle();
     expect_equal("retire write-back after the request", retire_done_cycles[$] - retire_fire_cycles[$], 5);
     expect_equal("retired way", int'(ref_bucket[10][0].valid), 0);
@@ -924,25 +1068,26 @@ module index_bank_tb;
   // retire and insert to one bucket, both orders
   task automatic test_retire_race();
     int way;
-    logic [SEQ_W-1:0] seq;
+    retire_t snapshot;
     $display("test retire against insert, both orders");
     push_write(40, 23'h400, 0, 8);
     push_write(41, 23'h410, 0, 8);
     wait_idle();
 
-    // insert rewrites part of the entry, then the retire reads
-    seq = ref_bucket[40][0].seq;
+    // An insert splits the entry, then the retire reads. The split's right
+    // part lands in another way and loses its sectors too.
+    snapshot = retire_of(40, ref_bucket[40][find_way(40, 23'h400, 0)]);
     push_write(40, 23'h400, 2, 2);
     tick();
-    push_retire(40, 0, seq);
+    push_retire(snapshot);
     wait_idle();
     expect_equal("insert before retire", retire_done_cycles[$] - insert_done_cycles[$], 2);
-    expect_equal("retire after a rewrite leaves the entry", valid_ways(40), 3);
+    expect_equal("retire after a split leaves the new write alone", valid_ways(40), 1);
+    expect_equal("new write kept", int'(find_way(40, 23'h400, 2) >= 0), 1);
 
     // retire reads first, then an insert rewrites the same LBA
     way = find_way(41, 23'h410, 0);
-    seq = ref_bucket[41][way].seq;
-    push_retire(41, way, seq);
+    push_retire_way(41, way);
     tick();
     push_write(41, 23'h410, 0, 8);
     wait_idle();
@@ -954,19 +1099,56 @@ module index_bank_tb;
     push_write(42, 23'h420, 8, 2);
     wait_idle();
     way = find_way(42, 23'h420, 0);
-    seq = ref_bucket[42][way].seq;
+    snapshot = retire_of(42, ref_bucket[42][way]);
     push_write(42, 23'h420, 12, 2);
     tick();
-    push_retire(42, way, seq);
+    push_retire(snapshot);
     push_lookup(42);
     wait_idle();
     expect_equal("untouched entry retired", valid_ways(42), 2);
 
-    // retire with a stale sequence number
-    way = find_way(42, 23'h420, 8);
-    push_retire(42, way, ref_bucket[42][way].seq + 1'b1);
+    // retire from another log place
+    push_retire(misplaced(retire_of(42, ref_bucket[42][find_way(42, 23'h420, 8)])));
     wait_idle();
-    expect_equal("stale retire leaves the entry", valid_ways(42), 2);
+    expect_equal("retire from another log place leaves the entry", valid_ways(42), 2);
+
+    // a rewrite before the retire keeps the new data
+    push_write(44, 23'h440, 0, 8);
+    wait_idle();
+    snapshot = retire_of(44, ref_bucket[44][find_way(44, 23'h440, 0)]);
+    push_write(44, 23'h440, 0, 8);
+    wait_idle();
+    push_retire(snapshot);
+    push_lookup(44);
+    wait_idle();
+    expect_equal("retire after a rewrite of every sector", valid_ways(44), 1);
+  endtask
+
+  // A merged entry keeps its way, and the retire of its older part trims it
+  task automatic test_retire_merged();
+    int old_way;
+    retire_t snapshot;
+    $display("test merged entry against the retire of its older part");
+    log_head = 20 * SEG_SIZE;
+    push_write(43, 23'h431, 0, 4);
+    push_write(43, 23'h432, 0, 4);
+    push_write(43, 23'h430, 0, 4);
+    wait_idle();
+    old_way = find_way(43, 23'h430, 0);
+    snapshot = retire_of(43, ref_bucket[43][old_way]);
+    push_retire_way(43, find_way(43, 23'h431, 0));
+    wait_idle();
+    push_write(43, 23'h430, 4, 2);
+    wait_idle();
+    expect_equal("free ways before the merged entry's way", int'(!ref_bucket[43][0].valid && old_way > 0), 1);
+    expect_equal("merged entry keeps the way", find_way(43, 23'h430, 5), old_way);
+    expect_equal("merged entry covers both writes", find_way(43, 23'h430, 0), old_way);
+    push_retire(snapshot);
+    push_lookup(43);
+    wait_idle();
+    expect_equal("older part retired", find_way(43, 23'h430, 3), -1);
+    expect_equal("newer part stays in the way", find_way(43, 23'h430, 4), old_way);
+    expect_equal("newer part keeps its length", int'(ref_bucket[43][old_way].len_m1), 1);
   endtask
 
   // merges and segment boundaries
@@ -1053,7 +1235,7 @@ module index_bank_tb;
     expect_equal("lookup held behind the stalled insert", lookups - lookup_before, 0);
     retire_before = retires;
     scan_before = scans;
-    push_retire(61, find_way(61, 23'h610, 0), ref_bucket[61][find_way(61, 23'h610, 0)].seq);
+    push_retire_way(61, find_way(61, 23'h610, 0));
     push_scan(60);
     push_scan(61);
     ticks(30);
@@ -1166,11 +1348,21 @@ module index_bank_tb;
           push_lookup(set);
         end
       end
-      if (retire_pending.size() < 2 && $urandom_range(1, 100) <= 12) begin
+      if (retire_pending.size() < 2 && $urandom_range(1, 100) <= 12 && !(u_dut.stalled && force_set == SET_W'(set))) begin
         int way;
         way = $urandom_range(0, WAYS - 1);
-        if (ref_bucket[set][way].valid || $urandom_range(0, 3) == 0) begin
-          push_retire(set, way, ref_bucket[set][way].seq + SEQ_W'($urandom_range(0, 7) == 0));
+        if (ref_bucket[set][way].valid) begin
+          retire_t r;
+          r = retire_of(set, ref_bucket[set][way]);
+          push_retire($urandom_range(0, 7) == 0 ? misplaced(r) : r);
+        end else if ($urandom_range(0, 3) == 0) begin
+          retire_t r;
+          r.set = SET_W'(set);
+          r.tag = 23'h7000 + 23'(set * 4) + 23'($urandom_range(0, 1));
+          r.start = 4'($urandom_range(0, 15));
+          r.len_m1 = 4'($urandom_range(0, 15 - int'(r.start)));
+          r.ptr = PTR_W'($urandom_range(0, RING_SIZE - 1));
+          push_retire(misplaced(r));
         end
       end
       if (scan_pending.size() < 2 && $urandom_range(1, 100) <= 8) begin
@@ -1205,6 +1397,7 @@ module index_bank_tb;
     test_latency();
     test_back_to_back();
     test_retire_race();
+    test_retire_merged();
     test_segments();
     test_overflow();
     test_random();
@@ -1221,6 +1414,8 @@ module index_bank_tb;
     $display("same bucket: %0d insert pairs 2 cycles apart, %0d 4 apart with another between, %0d insert then retire, %0d retire then insert",
              insert_insert_2, insert_insert_4, insert_retire_2, retire_insert_2);
     $display("%0d reads one cycle after another", odd_starts);
+    $display("retires: %0d trimmed a way, %0d changed more than one way", retire_trims, retire_wide);
+    $display("%0d inserts and %0d retires dropped that reuse the log place of a retire", dropped_inserts, dropped_retires);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

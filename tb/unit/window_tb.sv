@@ -6,6 +6,7 @@ module window_tb;
   parameter int DEPTH = 64;
 
   localparam int GATHER_MEMBERS = 48;
+  localparam int GATHER_SLOTS = 64;
   localparam int RUN_MAX = 32;
   localparam int RUN_MEMBERS = 12;
   localparam int HOLD_STEPS = 9;
@@ -52,7 +53,7 @@ module window_tb;
 
   // window ports
   logic [15:0] run_hold;
-  loc_t held_query;
+  extent_t held_query;
   logic held_by_gather;
   logic member_valid;
   logic member_ready;
@@ -107,7 +108,8 @@ module window_tb;
     .empty(empty)
   );
 
-  // index model: way w of every bucket holds tag w, so extents never overlap
+  // index model: extents never overlap, and an extent moves to another way
+  // when a change splits or rewrites it
   entry_t bucket_model [2][256][4];
   int unsigned version [2][256][4];
   int unsigned next_version = 1;
@@ -132,15 +134,22 @@ module window_tb;
     bit dup;
     bit held;
     bit forced_offer;
+    extent_t extent;
   } pending_t;
   pending_t pending_q [$];
 
-  // gather model
-  bit held_map [2048];
+  // gather model: a slot holds a member from its acceptance until its
+  // retire has been written back, as the design's member table does
+  bit held_valid [GATHER_SLOTS];
+  extent_t held_extent [GATHER_SLOTS];
+  bit held_match [GATHER_SLOTS];
+  bit slot_busy [GATHER_SLOTS];
+  int slot_free_at [GATHER_SLOTS];
+  int free_next [$];
   typedef struct {
     int unsigned id;
-    int loc;
-    logic [SEQ_W-1:0] seq;
+    int slot;
+    extent_t extent;
     int accept_cycle;
     bit marked;
     bit run_end;
@@ -162,6 +171,11 @@ module window_tb;
   int longest_wait = 0;
   int full_runs = 0;
   int widest_run = 0;
+  int marked_retired = 0;
+  int refused_overlap = 0;
+  int moves = 0;
+  int splits = 0;
+  int grows = 0;
 
   // scan responses
   int scan_due [2];
@@ -181,6 +195,32 @@ module window_tb;
 
   function automatic logic [LBA_W-1:0] extent_lba(int bank, int set, int way);
     return {bucket_model[bank][set][way].tag, SET_W'(set), 1'(bank), bucket_model[bank][set][way].start};
+  endfunction
+
+  function automatic bit overlaps(extent_t a, extent_t b);
+    return a.lba <= b.lba + LBA_W'(b.len_m1) && b.lba <= a.lba + LBA_W'(a.len_m1);
+  endfunction
+
+  // The gather holds a member that shares a sector with the extent
+  function automatic bit held_overlap(extent_t e);
+    bit found;
+    found = 1'b0;
+    for (int i = 0; i < GATHER_SLOTS; i++) begin
+      found |= held_valid[i] && overlaps(held_extent[i], e);
+    end
+    return found;
+  endfunction
+
+  // A way of the set holds one of the sectors first to last of the tag
+  function automatic bit set_holds(int bank, int set, logic [TAG_W-1:0] tag, int first, int last, int skip);
+    bit found;
+    found = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      entry_t e;
+      e = bucket_model[bank][set][w];
+      found |= w != skip && e.valid && e.tag == tag && int'(e.start) <= last && first <= int'(e.start) + int'(e.len_m1);
+    end
+    return found;
   endfunction
 
   task automatic fail(string text);
@@ -218,6 +258,121 @@ module window_tb;
     dead_seq[index][0] = bucket_model[bank][set][way].seq;
     dead_cycle[index][0] = cycle + 1;
     last_change[index] = cycle + 1;
+  endtask
+
+  // Write a new version of an extent into a way
+  task automatic new_version(int bank, int set, int way, logic [TAG_W-1:0] tag, int first, int last, logic [PTR_W-1:0] ptr);
+    bucket_model[bank][set][way].valid = 1'b1;
+    bucket_model[bank][set][way].tag = tag;
+    bucket_model[bank][set][way].start = 4'(first);
+    bucket_model[bank][set][way].len_m1 = 4'(last - first);
+    bucket_model[bank][set][way].ptr = ptr;
+    bucket_model[bank][set][way].seq = next_seq[bank];
+    next_seq[bank] = next_seq[bank] + 1'b1;
+    version[bank][set][way] = next_version;
+    next_version++;
+  endtask
+
+  // A retire written back: every way that maps the member's sectors to the
+  // same log sectors loses them, and info is the change it broadcasts.
+  task automatic retire_model(extent_t m, output change_t info);
+    int bank;
+    int set;
+    int s;
+    int e;
+    bank = int'(m.lba[4]);
+    set = int'(m.lba[12:5]);
+    s = int'(m.lba[3:0]);
+    e = s + int'(m.len_m1);
+    info.set = SET_W'(set);
+    info.ways = '0;
+    for (int w = 0; w < 4; w++) begin
+      entry_t x;
+      int a;
+      int b;
+      x = bucket_model[bank][set][w];
+      a = int'(x.start);
+      b = a + int'(x.len_m1);
+      if (!x.valid || x.tag != m.lba[LBA_W-1:13] || x.ptr - PTR_W'(x.start) != m.ptr - PTR_W'(s) || b < s || a > e) begin
+        continue;
+      end
+      if (a < s && b > e) begin
+        fail($sformatf("retire of lba %09x lies strictly inside bank %0d set %02x way %0d", m.lba, bank, set, w));
+        continue;
+      end
+      kill_version(bank, set, w);
+      info.ways[w] = 1'b1;
+      if (a >= s && b <= e) begin
+        bucket_model[bank][set][w].valid = 1'b0;
+      end else if (a >= s) begin
+        new_version(bank, set, w, x.tag, e + 1, b, x.ptr + PTR_W'(e + 1 - a));
+      end else begin
+        new_version(bank, set, w, x.tag, a, s - 1, x.ptr);
+      end
+    end
+  endtask
+
+  // A change to a valid way, as an insert makes it: a removal, a rewrite in
+  // place, a rewrite that lands in another way, a split whose right part
+  // lands in another way, or a growth to the right. Only the way that held
+  // the extent is named, since ways only added are not.
+  task automatic random_change(int bank, int set, int way, output change_t info);
+    entry_t x;
+    int first;
+    int last;
+    int other;
+    int third;
+    x = bucket_model[bank][set][way];
+    first = int'(x.start);
+    last = first + int'(x.len_m1);
+    other = -1;
+    third = -1;
+    for (int w = 3; w >= 0; w--) begin
+      if (w != way && !bucket_model[bank][set][w].valid) begin
+        third = other;
+        other = w;
+      end
+    end
+    info.set = SET_W'(set);
+    info.ways = 4'b0001 << way;
+    kill_version(bank, set, way);
+    case ($urandom_range(0, 5))
+      0, 1: begin
+        bucket_model[bank][set][way].valid = 1'b0;
+      end
+      2: begin
+        if (other >= 0) begin
+          bucket_model[bank][set][way].valid = 1'b0;
+          new_version(bank, set, other, x.tag, first, last, head[PTR_W-1:0]);
+          moves++;
+        end else begin
+          new_version(bank, set, way, x.tag, first, last, head[PTR_W-1:0]);
+        end
+      end
+      3: begin
+        if (last - first >= 2 && third >= 0) begin
+          int middle;
+          middle = first + 1 + int'($urandom_range(0, last - first - 2));
+          new_version(bank, set, way, x.tag, first, middle - 1, x.ptr);
+          new_version(bank, set, other, x.tag, middle + 1, last, x.ptr + PTR_W'(middle + 1 - first));
+          new_version(bank, set, third, x.tag, middle, middle, head[PTR_W-1:0]);
+          splits++;
+        end else begin
+          new_version(bank, set, way, x.tag, first, last, head[PTR_W-1:0]);
+        end
+      end
+      4: begin
+        if (last < 15 && !set_holds(bank, set, x.tag, last + 1, last + 1, way)) begin
+          new_version(bank, set, way, x.tag, first, last + 1, x.ptr);
+          grows++;
+        end else begin
+          new_version(bank, set, way, x.tag, first, last, head[PTR_W-1:0]);
+        end
+      end
+      default: begin
+        new_version(bank, set, way, x.tag, first, last, head[PTR_W-1:0]);
+      end
+    endcase
   endtask
 
   // Compare the window's live entries with the reference, and its order
@@ -290,7 +445,8 @@ module window_tb;
     // compare cycle of pending offers: duplicate and held checks
     foreach (pending_q[k]) begin
       if (pending_q[k].accept_cycle == cycle - 1) begin
-        pending_q[k].held = held_map[pending_q[k].loc];
+        pending_q[k].held = held_overlap(pending_q[k].extent);
+        refused_overlap += int'(pending_q[k].held);
         foreach (window_in[other]) begin
           if (window_loc[other] == pending_q[k].loc) begin
             pending_q[k].dup = 1'b1;
@@ -355,17 +511,25 @@ module window_tb;
         fail($sformatf("run of %0d members", run_members));
       end
 
-      // the gather holds the member until its retire
+      // the gather holds the member until its retire, and no two members
+      // that it holds share a sector
       h.id = id;
-      h.loc = index;
-      h.seq = member.extent.seq;
+      h.extent = member.extent;
       h.accept_cycle = cycle;
       h.marked = last_change[index] == cycle - 1;
       h.run_end = 1'b0;
-      if (held_map[index]) begin
-        fail($sformatf("member loc %03x already held by the gather", loc));
+      if (held_overlap(member.extent)) begin
+        fail($sformatf("member lba %09x count %0d overlaps a member that the gather holds", member.extent.lba, member.extent.len_m1 + 1));
       end
-      held_map[index] <= 1'b1;
+      h.slot = -1;
+      for (int i = 0; i < GATHER_SLOTS && h.slot < 0; i++) begin
+        if (!slot_busy[i] && slot_free_at[i] < cycle) begin
+          h.slot = i;
+        end
+      end
+      slot_busy[h.slot] = 1'b1;
+      held_valid[h.slot] <= 1'b1;
+      held_extent[h.slot] <= member.extent;
       run_q.push_back(h);
       gather_count++;
       if (member.last) begin
@@ -397,14 +561,14 @@ module window_tb;
       if (change_valid[b]) begin
         foreach (gather_q[k]) begin
           loc_t loc;
-          loc = loc_t'(gather_q[k].loc);
+          loc = gather_q[k].extent.loc;
           if (loc.bank == 1'(b) && loc.set == change[b].set && change[b].ways[loc.way]) begin
             gather_q[k].marked = 1'b1;
           end
         end
         foreach (run_q[k]) begin
           loc_t loc;
-          loc = loc_t'(run_q[k].loc);
+          loc = run_q[k].extent.loc;
           if (loc.bank == 1'(b) && loc.set == change[b].set && change[b].ways[loc.way]) begin
             run_q[k].marked = 1'b1;
           end
@@ -423,6 +587,7 @@ module window_tb;
       p.dup = 1'b0;
       p.held = 1'b0;
       p.forced_offer = offer_force;
+      p.extent = offer;
       if (id == 0) begin
         fail($sformatf("offer loc %03x seq %0d was never in the index", offer.loc, offer.seq));
       end else if (died >= 0 && cycle > died + 1) begin
@@ -478,41 +643,35 @@ module window_tb;
         held_t h;
         h = gather_q.pop_front();
         done = h.run_end;
-        if (h.marked) begin
-          held_map[h.loc] <= 1'b0;
-          gather_count--;
-        end else begin
-          retire_q.push_back(h);
-        end
+        retire_q.push_back(h);
       end
     end
+
+    // members whose retire was written back in the cycle before leave now
+    foreach (free_next[k]) begin
+      held_valid[free_next[k]] <= 1'b0;
+      slot_busy[free_next[k]] = 1'b0;
+      slot_free_at[free_next[k]] = cycle;
+    end
+    free_next.delete();
 
     // changes for the next cycle: retires first, then random rewrites
     next_change_valid = '0;
     next_change = '0;
     bank_busy = '0;
     for (int k = 0; k < retire_q.size(); k++) begin
-      loc_t loc;
       held_t h;
+      int bank;
       h = retire_q[k];
-      loc = loc_t'(h.loc);
-      if (bank_busy[loc.bank]) begin
+      bank = int'(h.extent.lba[4]);
+      if (bank_busy[bank]) begin
         continue;
       end
-      bank_busy[loc.bank] = 1'b1;
-      if (h.marked) begin
-        held_map[h.loc] <= 1'b0;
-      end else if (!bucket_model[loc.bank][loc.set][loc.way].valid || bucket_model[loc.bank][loc.set][loc.way].seq != h.seq) begin
-        fail($sformatf("unmarked member loc %03x changed in the index before its retire", loc));
-        held_map[h.loc] <= 1'b0;
-      end else begin
-        kill_version(loc.bank, loc.set, loc.way);
-        bucket_model[loc.bank][loc.set][loc.way].valid = 1'b0;
-        next_change_valid[loc.bank] = 1'b1;
-        next_change[loc.bank].set = loc.set;
-        next_change[loc.bank].ways = 4'b0001 << loc.way;
-        held_map[h.loc] <= 1'b0;
-      end
+      bank_busy[bank] = 1'b1;
+      retire_model(h.extent, next_change[bank]);
+      next_change_valid[bank] = next_change[bank].ways != '0;
+      marked_retired += int'(h.marked);
+      free_next.push_back(h.slot);
       gather_count--;
       retire_q.delete(k);
       k--;
@@ -526,20 +685,19 @@ module window_tb;
       if (bank_busy[b] || !enable) begin
         continue;
       end
-      if (bucket_model[b][set][way].valid && int'($urandom_range(0, 99)) < change_percent) begin
-        kill_version(b, set, way);
-        next_change_valid[b] = 1'b1;
-        next_change[b].set = SET_W'(set);
-        next_change[b].ways = 4'b0001 << way;
-        if ($urandom_range(0, 2) == 0) begin
-          bucket_model[b][set][way].valid = 1'b0;
-        end else begin
-          bucket_model[b][set][way].seq = next_seq[b];
-          bucket_model[b][set][way].ptr = head[PTR_W-1:0];
-          next_seq[b] = next_seq[b] + 1'b1;
-          version[b][set][way] = next_version;
-          next_version++;
+
+      // now and then change the place of a member that the gather holds
+      if (gather_q.size() > 0 && $urandom_range(0, 7) == 0) begin
+        loc_t loc;
+        loc = gather_q[$urandom_range(0, gather_q.size() - 1)].extent.loc;
+        if (loc.bank == 1'(b)) begin
+          set = int'(loc.set);
+          way = int'(loc.way);
         end
+      end
+      if (bucket_model[b][set][way].valid && int'($urandom_range(0, 99)) < change_percent) begin
+        next_change_valid[b] = 1'b1;
+        random_change(b, set, way, next_change[b]);
       end else if (!bucket_model[b][set][way].valid && int'($urandom_range(0, 99)) < create_percent) begin
         logic [3:0] start;
         logic [3:0] len_m1;
@@ -566,15 +724,9 @@ module window_tb;
             len_m1 = 4'($urandom_range(0, 4 * way + 3 - int'(start)));
           end
         endcase
-        bucket_model[b][set][way].valid = 1'b1;
-        bucket_model[b][set][way].tag = tag;
-        bucket_model[b][set][way].start = start;
-        bucket_model[b][set][way].len_m1 = len_m1;
-        bucket_model[b][set][way].ptr = head[PTR_W-1:0];
-        bucket_model[b][set][way].seq = next_seq[b];
-        next_seq[b] = next_seq[b] + 1'b1;
-        version[b][set][way] = next_version;
-        next_version++;
+        if (!set_holds(b, set, tag, int'(start), int'(start) + int'(len_m1), -1)) begin
+          new_version(b, set, way, tag, int'(start), int'(start) + int'(len_m1), head[PTR_W-1:0]);
+        end
       end
     end
 
@@ -628,7 +780,19 @@ module window_tb;
     end
   endtask
 
-  assign held_by_gather = held_map[loc_index(held_query)];
+  // The gather answers a query in the next cycle
+  always @(posedge clk) begin
+    for (int i = 0; i < GATHER_SLOTS; i++) begin
+      held_match[i] <= overlaps(held_extent[i], held_query);
+    end
+  end
+
+  always_comb begin
+    held_by_gather = 1'b0;
+    for (int i = 0; i < GATHER_SLOTS; i++) begin
+      held_by_gather |= held_valid[i] && held_match[i];
+    end
+  end
 
   // Models and checks run with the design's own clock edge
   always @(posedge clk) begin
@@ -660,9 +824,14 @@ module window_tb;
         end
       end
     end
+    for (int i = 0; i < GATHER_SLOTS; i++) begin
+      held_valid[i] = 1'b0;
+      held_extent[i] = '0;
+      slot_busy[i] = 1'b0;
+      slot_free_at[i] = -10;
+    end
     for (int i = 0; i < 2048; i++) begin
       last_change[i] = -100;
-      held_map[i] = 1'b0;
       for (int k = 0; k < 2; k++) begin
         dead_version[i][k] = 0;
         dead_seq[i][k] = '0;
@@ -719,6 +888,8 @@ module window_tb;
     end
     $display("  %0d cycles, %0d runs, %0d members, %0d forced, longest wait %0d", cycle, runs_seen, members_seen, forced_seen, longest_wait);
     $display("  %0d runs of %0d sectors, widest run %0d members", full_runs, RUN_MAX, widest_run);
+    $display("  %0d offers refused for a held overlap, %0d retires of members named by a change, %0d moves, %0d splits, %0d growths",
+             refused_overlap, marked_retired, moves, splits, grows);
     if (errors == 0 && runs_seen > 0) begin
       $display("UNIT PASS");
     end else begin
