@@ -35,6 +35,7 @@ module wcj_axi_read_arb
   logic r_valid_q;
   logic r_id_q;
   logic [1:0] r_resp_q;
+  logic ar_taken;
   logic [7:0] in_flight;
 
   // Grant the free AR register, taking turns when both wait. The ID of the
@@ -82,15 +83,18 @@ module wcj_axi_read_arb
   assign r_valid[1] = r_valid_q && r_id_q;
   assign r_error = r_valid_q && r_resp_q != 2'b00;
 
-  // Bursts between AR issue and the delivery of their last beat
+  // Bursts between AR issue and the delivery of their last beat. The
+  // accepted AR is registered first, so axi_arready meets one gate.
   always_ff @(posedge clk) begin
     if (rst) begin
+      ar_taken <= 1'b0;
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + 8'(axi_arvalid && axi_arready) - 8'(r_valid_q && r_last);
+      ar_taken <= axi_arvalid && axi_arready;
+      in_flight <= in_flight + 8'(ar_taken) - 8'(r_valid_q && r_last);
     end
   end
 
-  assign outstanding = axi_arvalid || in_flight != '0;
+  assign outstanding = axi_arvalid || ar_taken || in_flight != '0;
 
 endmodule

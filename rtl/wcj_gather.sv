@@ -535,7 +535,7 @@ module wcj_gather
       retire_fifo_out <= '0;
       retire_fifo_count <= '0;
     end else begin
-      runs_to_retire <= runs_to_retire + (RI+MI+1)'(sent && out_last) - (RI+MI+1)'(walk_step && m_run_last[retire_index]);
+      runs_to_retire <= runs_to_retire + (RI+MI+1)'(run_sent) - (RI+MI+1)'(walk_step && m_run_last[retire_index]);
       if (walk_step) begin
         retire_index <= member_step(retire_index);
       end
