@@ -16,7 +16,7 @@ include flow/flow.mk
 # Sign-off's function checks on the sources
 .PHONY: function
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Slack of the placed design against signoff/pending
 .PHONY: check-slack
