@@ -12,6 +12,7 @@ include tools/sim.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include tools/checks.mk
 
 # Sign-off's function checks on the sources
 .PHONY: function
