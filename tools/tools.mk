@@ -39,3 +39,5 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) constraints/func.sdc tools/synth.tcl $(SYNTH_SETT
 	SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -E 'FLOW-04[0-9]|PROOF' $(SYNTH_DIR)/synth.log || true
+
+include tools/equiv.mk
