@@ -10,3 +10,4 @@ place_die314,earlier,64,placement,126117,21.0,0,,,,45843,floorplan_and_grid.rst
 place_die315,earlier,64,placement,125902,10.1,0,7.3,,,45830,floorplan_and_grid.rst
 place_depth16,7a6509aac302,16,placement,94273,22.4,0,7.6,,,41349,first_synthesis.rst
 place_depth64,7a6509aac302,64,placement,117665,19.2,0,11.8,,,44902,place_depth64.rst
+equiv_place_depth16,ba8b9c12e687,16,placement,95947,21.8,0,10.5,,,41587,equivalence.rst
