@@ -25,7 +25,7 @@ check-slack: place
 	tclsh flow/check_slack.tcl place $(BUILD)/$(TOP)/place/reports signoff/pending
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := function place check-slack check-floorplan early xcheck equiv
+CI_STEPS := function place check-slack check-floorplan check-targets scan-sim mbist-sim early xcheck equiv
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
