@@ -425,10 +425,11 @@ LOG_SIZE is accepted only while ``enable`` is clear and the journal is idle,
 and it sets HEAD, TAIL and DURABLE to 0. LOG_SIZE values outside 9 to 20 are
 answered BAD_REQUEST.
 
-The journal is idle when the index, the destage window and the gather buffer
-are empty, HEAD, TAIL and DURABLE are equal, and no AXI4 transaction is
-outstanding. ``STATUS.idle`` shows that state. While ``enable`` is clear,
-every entry counts as aged, so the journal drains to idle by itself.
+The journal is idle when every READ and WRITE accepted before has been
+answered, the index, the destage window and the gather buffer are empty,
+HEAD, TAIL and DURABLE are equal, and no AXI4 transaction is outstanding.
+``STATUS.idle`` shows that state. While ``enable`` is clear, every entry
+counts as aged, so the journal drains to idle by itself.
 ``log_full`` is set while a write waits for log space.
 
 Requests that meet
@@ -471,12 +472,13 @@ clock edge, the handshake outputs ``host_cmd_ready``, ``host_rsp_valid``,
 ``axi_rready`` and ``be_valid`` are low. They stay low until the index clear
 that follows the release of reset has finished, which is 256 cycles after the
 internal reset is released, two clock edges after ``rst_n`` rises. So no port
-accepts or offers a transfer while the logic behind it is in reset. A core
-reset clears the journal: acknowledged writes that were not destaged are
-lost, and partly sent packets on every stream are dropped. The host, the NoC
-port and the backend share ``rst_n`` with the block, so their own state is
-reset with it. A core reset also aborts a running MBIST and holds the BIST
-select off until a new start command from the TAP.
+accepts or offers a transfer while the logic behind it is in reset. The first
+transfer can take place on the 262nd rising edge of ``clk`` after ``rst_n``
+rises. A core reset clears the journal: acknowledged writes that were not
+destaged are lost, and partly sent packets on every stream are dropped. The
+host, the NoC port and the backend share ``rst_n`` with the block, so their
+own state is reset with it. A core reset also aborts a running MBIST and
+holds the BIST select off until a new start command from the TAP.
 
 ``trst_n`` resets the TAP alone. The TAP goes to Test-Logic-Reset, its
 MBIST_CTRL register clears, and a running MBIST is aborted. Functional
@@ -512,8 +514,11 @@ A rise of ``run`` starts MBIST if the journal is disabled and idle, and sets
 March C- on all 22 SRAMs at the core clock. While MBIST runs, and until the
 index clear that follows its end, ``STATUS.bist_busy`` is set and
 ``host_cmd_ready`` is low. The index clear follows every end of MBIST,
-complete or aborted, so no March pattern is ever read as an extent. The
-status bits cross from the core clock and are stable once ``done`` is set.
+complete or aborted, so no March pattern is ever read as an extent. After an
+abort, ``host_cmd_ready`` is high again by the 263rd rising edge of ``clk``
+after ``trst_n`` falls or after the falling edge of ``tck`` in Update-DR that
+clears ``run``. The status bits cross from the core clock and are stable once
+``done`` is set.
 
 ``busy`` is ``STATUS.bist_busy``. ``done`` is set when a March completes, and
 ``fail`` is then set if any SRAM fail bit is. A start clears ``done``,

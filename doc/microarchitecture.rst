@@ -131,7 +131,8 @@ Forwarding. At stage 1 (cycle ``r + 3``) an operation that reads set ``s``
 takes, way by way, the newest copy of ``s`` from the stage-2 register, else
 from the write register, else from the SRAM. The stage-2 register serves a
 read two cycles later and the write register a read four cycles later, and
-the stage-2 register wins where both hold ``s``.
+the stage-2 register wins where both hold ``s``. The write register keeps the
+set and bucket of the last write-back until the next one.
 
 Insert. Stage 1 classifies each valid way with the same tag against the new
 extent: disjoint, abutting with a contiguous log pointer in the same segment
@@ -144,7 +145,10 @@ both sides abut), so its location does not change. A changed or new entry
 gets the bank's next sequence number, and the counter advances at every
 write-back. If the result needs more
 than four ways, nothing is written, ``force_valid`` pulses with the set, and
-the insert retries when a retire to that set has been written back.
+the insert retries when a retire to that set has been written back. The
+ordered requests issued behind it are still short of stage 1 when the stall
+is found at stage 2, and they are cancelled and issued again after the
+insert. Retires and scans are served while it waits.
 ``insert_done`` pulses in the cycle of each insert's write-back, in insert
 order.
 
@@ -243,7 +247,8 @@ a segment when its live count is
 zero, every write allocated in it has been written to the index (or
 dropped), every read that looked up before that moment has received its last
 R beat, and every gather member accepted before that moment has left the
-gather. Reads count from their first lookup, not from their AR. A retire
+gather. When the head lies in the tail's segment, the tail moves up to the
+head instead. Reads count from their first lookup, not from their AR. A retire
 finds its sectors by their log place, so a log sector that a run has read
 must not go to a new write before the run's retire has been written back.
 Reads and gathers each finish in their own order, so two start counters and

@@ -13,6 +13,7 @@ module wcj_config
   output logic [3:0] cfg_status,
   output logic [63:0] cfg_data,
 
+  input  logic accepted_rw,
   input  logic sent_valid,
   input  logic [3:0] sent_opcode,
   input  logic [3:0] sent_status,
@@ -137,6 +138,21 @@ module wcj_config
     seg_mask <= PTR_W'((21'(1) << (log_size - 5'd6)) - 1'b1);
   end
 
+  // Count READ and WRITE commands accepted and not yet answered, since an
+  // MBIST start must not race a lookup that is still queued
+  logic answered_rw;
+  logic [5:0] pending_rw;
+
+  assign answered_rw = sent_valid && (sent_opcode == OP_READ || sent_opcode == OP_WRITE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_rw <= '0;
+    end else begin
+      pending_rw <= pending_rw + 6'(accepted_rw) - 6'(answered_rw);
+    end
+  end
+
   // Keep the status bits
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,7 +161,7 @@ module wcj_config
       log_full <= 1'b0;
     end else begin
       fatal <= fatal || fatal_set;
-      idle <= index_empty && window_empty && gather_empty && !axi_busy && head == tail && tail == durable;
+      idle <= index_empty && window_empty && gather_empty && !axi_busy && head == tail && tail == durable && pending_rw == '0;
       log_full <= log_wait;
     end
   end

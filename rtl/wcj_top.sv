@@ -439,6 +439,7 @@ module wcj_top
     .cfg_value(cfg_value),
     .cfg_status(cfg_status),
     .cfg_data(cfg_data),
+    .accepted_rw(dispatch_valid && (dispatch_opcode == OP_READ || dispatch_opcode == OP_WRITE)),
     .sent_valid(sent_valid),
     .sent_opcode(sent_opcode),
     .sent_status(sent_status),

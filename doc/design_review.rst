@@ -1,0 +1,152 @@
+Kutztown-WCJ design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who worked from the requirements and the plan alone. They worked
+concrete cases through it, recomputed its budgets and reported only faults
+that they could show with a failing case (R1 to R13). A second review of the
+plan, after those fixes, found six more (S1 to S6). Faults found later by
+verification are added with their fix (R14 and on). Every fix below is in
+the plan, the interface specification or the microarchitecture.
+
+The last column names runs of the top-level testbench (``+test=NAME``),
+unless it names a protocol model, a sign-off check or a flow step. A model
+fault number refers to the counterexamples in the protocol models document,
+where ``make model`` shows each fault stopped by its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 8 26 20
+
+   * - #
+     - Found by
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - plan review
+     - With the bucket write at R+4, inserts to one bucket two slots apart put a write-back on the read of the insert after next. With the write at R+5 and no write register, the third insert of X, Y, X misses the first one's result, and its write-back deletes it.
+     - blocking
+     - A write register puts the write at R+5, in a write slot, and bank and set load the wrappers' address register straight from the header, so header to write stays 8 cycles. Stage 1 forwards from the stage-2 register (two slots) and the write register (four slots), the stage-2 register first.
+     - bank pipeline model, faults 1 and 3; ``index`` run, X, X and X, Y, X
+   * - R2
+     - plan review
+     - A retire that reads the bucket before an insert's write-back clears the insert's rewrite of the same LBA. In the other order a segment's live count falls twice.
+     - blocking
+     - Retires, lookups and scans read through the same stage-1 forwarding as inserts, and live counts change only by the difference between the forwarded bucket and the bucket written back.
+     - bank pipeline model, faults 2 and 7; ``index`` run, retires among inserts; ``rewrite`` run, rewrites around a run's last backend beat
+   * - R3
+     - plan review
+     - Sequential writes whose log ranges meet at a segment boundary merge into one extent. Counted by write, its retire empties the wrong segment and the tail stops. At the ring end the extent's addresses run past the log.
+     - blocking
+     - A merge is made only when both log ranges lie in one segment.
+     - message model, fault 1; ``rewrite`` run, sequential writes over a log of 512 sectors until it has wrapped twice
+   * - R4
+     - plan review
+     - Two run buffers at an AXI4 latency of 100 cycles give about 15 one-sector runs per 1,000 cycles against 58 needed, and a one-beat assembly buffer cannot fill while it drains.
+     - blocking
+     - Gather and read assembly are rings of 512-bit words, written in even and read in odd cycles, with space reserved per sector at AR issue, and run headers follow back to back. The plan states the workload.
+     - ``workload`` run, ``bench_cmd_beats_per_kcycle`` of at least 990
+   * - R5
+     - plan review
+     - An extent stays valid while its run is in the gather, so the next scan offers it again and it is sent twice.
+     - serious
+     - The window refuses an offer that shares a sector with a gather member whose retire has not been written back (first by location, changed by R14).
+     - message model, fault 2; the backend check of every run; ``window`` run
+   * - R6
+     - plan review
+     - With the backend slow, lowest-LBA release leaves the high LBAs in the window, their segments never empty, and the log fills.
+     - serious
+     - The run builder sweeps upward from the end of the last run and wraps, and ``RUN_HOLD`` is timed on the oldest entry.
+     - ``throttle`` run, with its bound on the wait after aging; ``log`` run
+   * - R7
+     - plan review
+     - A disabled journal stops the head, so nothing ages, while LOG_BASE changes and MBIST starts are still accepted with data held.
+     - serious
+     - Every entry counts as aged while disabled. Idle is defined and shown in STATUS, and LOG_BASE, LOG_SIZE and an MBIST start are refused unless the journal is disabled and idle.
+     - message model, faults 8 and 14; ``disable`` run
+   * - R8
+     - plan review
+     - CTRL.enable is accepted during MBIST, so inserts reach SRAMs under BIST control, and a March aborted by a TAP reset leaves patterns that destage reads as extents.
+     - serious
+     - A BIST-busy flag holds ``host_cmd_ready`` low until the index clear that follows every end of MBIST, complete or aborted.
+     - ``mbist`` run, aborts by ``trst_n`` and by clearing ``run``, with the buckets read back
+   * - R9
+     - plan review
+     - A synchronously reset ``ready`` stays high into the reset, so a beat that the host counted is dropped, and a backend run cut short is continued by the next run's beats.
+     - serious
+     - Every handshake output is forced low from the moment ``rst_n`` falls, and the host, the NoC port and the backend share ``rst_n``.
+     - ``reset`` run, reset in mid-packet on every stream and an access in the first cycle after it
+   * - R10
+     - plan review
+     - The IR limit was converted at the typical corner, so a grid that passes there fails at the slow corner.
+     - serious
+     - The limit is 2.4% (15.1 mV) with the slow corner as the power corner, and a project script writes the report at 1.25 times the power.
+     - sign-off ir check; hand-off IR report
+   * - R11
+     - plan review
+     - The macro Liberty's own power is added to the stated macro power, so the grid is sized for 145 mW of macros instead of 77 mW.
+     - serious
+     - Sign-off reads a run-time copy of each macro Liberty without its power groups.
+     - sign-off power check, with macro power equal to 22 macros at the stated figures
+   * - R12
+     - plan review
+     - The staging row does not fit west of the keep-out, and above it only without halos.
+     - serious
+     - The row sits flush with the north core edge and the keep-out's top, and becomes a two-by-two block west of the keep-out below a 205 um die.
+     - floorplan check in CI; sign-off placement check
+   * - R13
+     - plan review
+     - The cell estimate left out the wrappers' flops and multiplexers and priced a window entry too low, so the design would land near 92,000 placed cells.
+     - minor
+     - The size table is corrected, and ``WINDOW_DEPTH`` is set from the first synthesis count.
+     - first synthesis count and the placed run
+   * - S1
+     - second review
+     - A WRITE with a framing error had started its insert at the header, so the acknowledged data of its LBAs was replaced by an extent over unwritten log before the WRITE was dropped.
+     - blocking
+     - The length is checked at the last beat, and only then is log space allocated, AW issued and the insert started. The 8-cycle commit latency counts from the last beat.
+     - message model, fault 3; ``review`` run, WRITE with an early last beat; ``stress`` run, bad framing
+   * - S2
+     - second review
+     - An entry on its way from the age scanner to the window missed its invalidation, so a stale extent could later overwrite newer data at the backend.
+     - blocking
+     - The change broadcast is compared with every entry held or in transit between the bank's stage 1 and the gather.
+     - message model, fault 4; planned: ``review`` run, rewrite of an aged extent in the cycle the scanner offers it
+   * - S3
+     - second review
+     - Bank priorities let a read and a write of one LBA pass each other, a lookup overtaking an insert ahead of it or a stalled insert.
+     - blocking
+     - Each bank serves inserts and lookups in command order, also behind a stalled insert, whose followers are cancelled and issued again. Priorities apply only between that stream, retires and scans.
+     - message model, fault 5; bank pipeline model, faults 4 and 6; ``review`` run, READ, WRITE, READ of one LBA and a READ behind a WRITE that waits for a forced destage; ``index`` run
+   * - S4
+     - second review
+     - A log segment could be reused under a READ that held its pointer but had not issued its AR.
+     - blocking
+     - The reuse guard counts a read from its bucket lookup until its last R beat, and a gather member from its acceptance (changed by R14).
+     - message model, fault 6; ``review`` run, READs holding log pointers while the log fills
+   * - S5
+     - second review
+     - A core reset during MBIST could open the ports on an uncleared index with the BIST select still on.
+     - serious
+     - The select comes from the core-clock controller. A core reset aborts MBIST and holds the select off until a new start command, and the index clear runs after every reset.
+     - message model, fault 7; ``review`` run, core reset during MBIST; ``mbist`` run
+   * - S6
+     - second review
+     - With fixed alternating slots, half the writes took 9 cycles to index commit.
+     - serious
+     - When no write is pending in the bank's pipeline, an arriving operation reads at once and the slot parity restarts from it.
+     - bank pipeline model, fault 5; the commit latency assertion in ``wcj_top``, in every run
+   * - R14
+     - top-level testbench
+     - An insert trims, splits or merges an extent whose run is in the gather. Its retire was skipped, so the part already sent went out again, and a split's right part or a merged entry in another way escaped a refusal by location.
+     - serious
+     - Every member is retired, and a retire removes the sectors that the member sent from every way with the same tag and log alignment. The window refuses an offer that shares a sector with a member not yet retired, a merged entry keeps its older way, and the tail waits for a member's retire, not its data.
+     - message model, faults 12 and 13; ``index``, ``reset``, ``stress`` and ``window`` runs; the index-bank, window and gather unit testbenches
+   * - R15
+     - message model
+     - A READ whose lookup is still queued when CTRL.enable is cleared lets an MBIST start, and the lookup then reads the index under BIST control.
+     - serious
+     - The journal is idle only once every READ and WRITE accepted before has been answered.
+     - message model, fault 11; planned: ``mbist`` run, READ and CTRL write back to back, then an MBIST start before the READ is answered
