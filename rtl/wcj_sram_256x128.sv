@@ -24,21 +24,30 @@ module wcj_sram_256x128
   logic [2:0] check_q;
   logic [1:0] pattern_q;
 
+  // Take the BIST bus into a local register first. It fans out from one
+  // controller to every wrapper on the die, so it gets a whole cycle of
+  // wire; the select stays unregistered so that the modes can hold it.
+  bist_t bist_q;
+
+  always_ff @(posedge clk) begin
+    bist_q <= bist;
+  end
+
   // Register the access behind the BIST multiplexer
   always_ff @(posedge clk) begin
     if (rst) begin
       req_q <= 1'b0;
     end else begin
-      req_q <= bist.sel ? bist.req : req;
+      req_q <= bist.sel ? bist_q.req : req;
     end
   end
 
   // Hold the write data inverted. The library's flip-flops have an inverted
   // output only, so this saves an inverter on every bit.
   always_ff @(posedge clk) begin
-    write_q <= bist.sel ? bist.write : write;
-    addr_q <= bist.sel ? bist.addr : addr;
-    wdata_n_q <= ~(bist.sel ? {WIDTH{bist.pattern}} : wdata);
+    write_q <= bist.sel ? bist_q.write : write;
+    addr_q <= bist.sel ? bist_q.addr : addr;
+    wdata_n_q <= ~(bist.sel ? {WIDTH{bist_q.pattern}} : wdata);
   end
 
   fakeram_256x128 u_macro (
@@ -62,14 +71,14 @@ module wcj_sram_256x128
     if (rst) begin
       check_q <= '0;
     end else begin
-      check_q <= {check_q[1:0], bist.sel && bist.req && bist.check};
+      check_q <= {check_q[1:0], bist.sel && bist_q.req && bist_q.check};
     end
     pattern_q <= {pattern_q[0], ~wdata_n_q[0]};
   end
 
   // Compare and keep a failure
   always_ff @(posedge clk) begin
-    if (rst || bist.clear) begin
+    if (rst || bist_q.clear) begin
       bist_fail <= 1'b0;
     end else if (check_q[2] && rdata != {WIDTH{pattern_q[1]}}) begin
       bist_fail <= 1'b1;

@@ -25,8 +25,17 @@ module wcj_sram_64x256
   logic [1:0] pattern_q;
   logic bist_hit;
 
+  // Take the BIST bus into a local register first. It fans out from one
+  // controller to every wrapper on the die, so it gets a whole cycle of
+  // wire; the select stays unregistered so that the modes can hold it.
+  bist_t bist_q;
+
+  always_ff @(posedge clk) begin
+    bist_q <= bist;
+  end
+
   // Ignore BIST addresses of 64 and up
-  assign bist_hit = bist.req && bist.addr[7:6] == 2'b00;
+  assign bist_hit = bist_q.req && bist_q.addr[7:6] == 2'b00;
 
   // Register the access behind the BIST multiplexer
   always_ff @(posedge clk) begin
@@ -40,9 +49,9 @@ module wcj_sram_64x256
   // Hold the write data inverted. The library's flip-flops have an inverted
   // output only, so this saves an inverter on every bit.
   always_ff @(posedge clk) begin
-    write_q <= bist.sel ? bist.write : write;
-    addr_q <= bist.sel ? bist.addr[5:0] : addr;
-    wdata_n_q <= ~(bist.sel ? {WIDTH{bist.pattern}} : wdata);
+    write_q <= bist.sel ? bist_q.write : write;
+    addr_q <= bist.sel ? bist_q.addr[5:0] : addr;
+    wdata_n_q <= ~(bist.sel ? {WIDTH{bist_q.pattern}} : wdata);
   end
 
   fakeram7_64x256 u_macro (
@@ -66,14 +75,14 @@ module wcj_sram_64x256
     if (rst) begin
       check_q <= '0;
     end else begin
-      check_q <= {check_q[1:0], bist.sel && bist_hit && bist.check};
+      check_q <= {check_q[1:0], bist.sel && bist_hit && bist_q.check};
     end
     pattern_q <= {pattern_q[0], ~wdata_n_q[0]};
   end
 
   // Compare and keep a failure
   always_ff @(posedge clk) begin
-    if (rst || bist.clear) begin
+    if (rst || bist_q.clear) begin
       bist_fail <= 1'b0;
     end else if (check_q[2] && rdata != {WIDTH{pattern_q[1]}}) begin
       bist_fail <= 1'b1;
