@@ -56,7 +56,9 @@
       "+test=mbist",
       "+test=reset",
       "+test=stress",
-      "+test=review"
+      "+test=review",
+      "+test=window",
+      "+test=log"
     ]
   },
   "spec": "doc/interface.rst",

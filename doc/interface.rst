@@ -429,8 +429,10 @@ The journal is idle when every READ and WRITE accepted before has been
 answered, the index, the destage window and the gather buffer are empty,
 HEAD, TAIL and DURABLE are equal, and no AXI4 transaction is outstanding.
 ``STATUS.idle`` shows that state. While ``enable`` is clear, every entry
-counts as aged, so the journal drains to idle by itself.
-``log_full`` is set while a write waits for log space.
+counts as aged, so the journal drains to idle by itself. While no commands are
+in flight and the destage window has room, the journal checks every entry for
+age at least once every 3,600 cycles. ``log_full`` is set while a write waits
+for log space.
 
 Requests that meet
 ------------------

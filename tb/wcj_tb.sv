@@ -157,6 +157,14 @@ module wcj_tb;
     .be_last(be_last)
   );
 
+  // First clock edge after the rise of rst_n that can move a beat, and the
+  // latest edge after an MBIST abort by which the command port is open again
+  localparam int PORTS_OPEN_EDGE = 262;
+  localparam int ABORT_REOPEN_EDGE = 263;
+
+  // Time for the age scanner to visit every bucket of both banks (3,600 cycles), with margin
+  localparam int SWEEP_CYCLES = 6000;
+
   string test_name;
   longint unsigned max_cycles;
   longint unsigned stall_limit;
@@ -165,6 +173,9 @@ module wcj_tb;
   longint unsigned ports_opened_at;
   bit [3:0] tap_instruction;
   bit tap_idle;
+  longint unsigned step_fall_cycle;
+  longint unsigned dr_update_cycle;
+  longint unsigned trst_fall_cycle;
   longint unsigned ready_high_cycles;
   longint unsigned capture_ready_high;
 
@@ -210,7 +221,7 @@ module wcj_tb;
     end
   endfunction
 
-  // Keep every port closed in reset and for 256 cycles after it
+  // Keep every port closed in reset and through the index clear, then open exactly on time
   always @(posedge clk) begin : port_monitor
     if (!rst_n) begin
       check_handshakes_low("while rst_n is low");
@@ -218,15 +229,31 @@ module wcj_tb;
       ports_open = 0;
     end else if (!ports_open) begin
       closed_cycles++;
-      if (closed_cycles <= 256) begin
-        check_handshakes_low($sformatf("%0d cycles after rst_n rose, before the index clear has finished", closed_cycles));
+      if (closed_cycles < PORTS_OPEN_EDGE) begin
+        check_handshakes_low($sformatf("on clock edge %0d after rst_n rose, before the index clear has finished", closed_cycles));
       end
       if (host_cmd_ready === 1'b1) begin
         ports_open = 1;
         ports_opened_at = cycle;
       end
+      if (closed_cycles == PORTS_OPEN_EDGE && (host_cmd_ready !== 1'b1 || axi_rready !== 1'b1)) begin
+        fail($sformatf("host_cmd_ready %b and axi_rready %b on clock edge %0d after rst_n rose, where the ports open",
+                       host_cmd_ready, axi_rready, closed_cycles));
+      end
     end else begin
       check_handshakes_known();
+    end
+  end
+
+  // Time the reopening of the command port after an MBIST abort
+  bit abort_watch = 0;
+  longint unsigned abort_at = 0;
+  longint unsigned reopened_at = 0;
+
+  always @(posedge clk) begin : abort_monitor
+    if (abort_watch && host_cmd_ready === 1'b1) begin
+      reopened_at = cycle;
+      abort_watch = 0;
     end
   end
 
@@ -455,7 +482,7 @@ module wcj_tb;
     #(period_ns * 0.45);
     rst_n = 1;
     wait_ports_open(first);
-    $display("PROGRESS %s: ports open %0d cycles after rst_n rose", test_name, closed_cycles);
+    $display("PROGRESS %s: ports open on clock edge %0d after rst_n rose", test_name, closed_cycles);
   endtask
 
   task automatic power_on();
@@ -477,6 +504,7 @@ module wcj_tb;
 
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
     @(negedge tck);
+    step_fall_cycle = cycle;
     tms = tms_value;
     tdi = tdi_value;
     @(posedge tck);
@@ -505,6 +533,7 @@ module wcj_tb;
   // Reset the TAP by trst_n between TCK edges
   task automatic tap_trst(real low_ns);
     trst_n = 0;
+    trst_fall_cycle = cycle;
     #(low_ns);
     trst_n = 1;
     tap_instruction = 4'b0001;
@@ -547,6 +576,9 @@ module wcj_tb;
     end
     tap_step(1, 0, unused);
     tap_step(0, 0, unused);
+
+    // The register updates on the falling edge of TCK in Update-DR
+    dr_update_cycle = step_fall_cycle;
   endtask
 
   task automatic tap_select(bit [3:0] code);
@@ -1323,19 +1355,14 @@ module wcj_tb;
       fail("MBIST ended before it could be aborted");
     end
     #13.7;
+    abort_watch = 1;
     tap_trst(30);
+    abort_at = trst_fall_cycle;
     if (host_cmd_ready !== 1'b0) begin
       fail("host_cmd_ready is high right after the MBIST abort");
     end
     tap_check_idcode("right after trst_n");
-    start = cycle;
-    while (host_cmd_ready !== 1'b1) begin
-      @(posedge clk);
-      if (cycle > start + 2000) begin
-        fail("host_cmd_ready still low 2000 cycles after the MBIST abort");
-        break;
-      end
-    end
+    check_reopen("trst_n fell");
     cfg_read(REG_STATUS, value);
     march_leftovers();
     cfg_write(REG_CTRL, 1, ST_OK);
@@ -1347,6 +1374,57 @@ module wcj_tb;
     read_back_all();
     march_leftovers();
     drain(40000);
+
+    // Abort a March by clearing run
+    $display("PROGRESS %s: MBIST aborted by clearing run", test_name);
+    tap_mbist_run(1);
+    wait_bist_busy();
+    start = cycle;
+    while (cycle < start + 1000) begin
+      @(posedge clk);
+    end
+    if (host_cmd_ready !== 1'b0) begin
+      fail("MBIST ended before it could be aborted");
+    end
+    abort_watch = 1;
+    tap_mbist_run(0);
+    abort_at = dr_update_cycle;
+    check_reopen("run was cleared");
+    tap_mbist_status(status);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("MBIST_STATUS after the abort by run: %s", mbist_text(status)));
+    end
+    march_leftovers();
+    cfg_write(REG_CTRL, 1, ST_OK);
+    for (int i = 0; i < 20; i++) begin
+      send(make_write(36'hC800 + 36'(pick(0, 300)), pick(1, 8)));
+      send(make_read(36'hC800 + 36'(pick(0, 300)), pick(1, 8)));
+    end
+    wait_all(20000);
+    read_back_all();
+    drain(40000);
+  endtask
+
+  // Check that the command port reopens within the synchroniser, drain and index clear time of an abort
+  task automatic check_reopen(string how);
+    longint unsigned start;
+    longint unsigned edge_count;
+    start = cycle;
+    while (abort_watch) begin
+      @(posedge clk);
+      if (cycle > start + 4000) begin
+        fail($sformatf("host_cmd_ready still low 4000 cycles after %s during MBIST", how));
+        abort_watch = 0;
+        return;
+      end
+    end
+    // The monitor reads the cycle count before the edge that it samples
+    edge_count = reopened_at - abort_at + 1;
+    $display("PROGRESS %s: command port open on clock edge %0d after %s during MBIST", test_name, edge_count, how);
+    if (edge_count > longint'(ABORT_REOPEN_EDGE)) begin
+      fail($sformatf("host_cmd_ready first high on clock edge %0d after %s during MBIST, later than edge %0d", edge_count,
+                     how, ABORT_REOPEN_EDGE));
+    end
   endtask
 
   // Wait until the core shows MBIST running by closing the command port
@@ -1798,6 +1876,220 @@ module wcj_tb;
     drain(40000);
   endtask
 
+  // Destage choices: the oldest entry of a full bucket, and entries held in the window
+
+  // Leave the oldest entry of a bucket in way 3, more than 128 sectors behind the head, then overflow the bucket
+  task automatic forced_oldest();
+    bit [35:0] chunk;
+    wcj_cmd oldest;
+    wcj_cmd newer[3];
+    wcj_cmd blocked;
+    chunk = 36'h0_0012_3400;
+    $display("PROGRESS %s: forced destage of the oldest entry of a full bucket", test_name);
+    for (int k = 0; k < 4; k++) begin
+      wcj_cmd c;
+      c = make_write(chunk + 36'(8192 * k), 1);
+      run_cmd(c);
+      oldest = c;
+    end
+
+    // Rewrite the first three entries, which take back their own ways
+    for (int k = 0; k < 3; k++) begin
+      newer[k] = make_write(chunk + 36'(8192 * k), 1);
+      run_cmd(newer[k]);
+    end
+
+    // Move the head about 160 sectors on, in other buckets
+    for (int i = 0; i < 20; i++) begin
+      send(make_write(36'h0_0050_0000 + 36'(32 * i), 8));
+    end
+    wait_all(20000);
+    blocked = make_write(chunk + 36'(8192 * 4), 1);
+    run_cmd(blocked);
+    expect_status(blocked, ST_OK);
+    if (!model.backend_has(longint'(oldest.lba), oldest.serial)) begin
+      fail($sformatf("the forced destage for %s did not send the bucket's oldest entry, %s", blocked.name(), oldest.name()));
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (backend_time.exists(longint'(newer[k].lba))) begin
+        fail($sformatf("the forced destage for %s sent %s, which is not the bucket's oldest entry", blocked.name(),
+                       newer[k].name()));
+      end
+    end
+  endtask
+
+  // Keep entries in the window across scans, split some of them, then release them all
+  task automatic held_entries();
+    bit [35:0] bucket[4];
+    wcj_cmd fillers[$];
+    wcj_cmd single;
+    longint unsigned start;
+    for (int k = 0; k < 4; k++) begin
+      bucket[k] = 36'h0_0088_0010 + 36'(32 * k);
+    end
+
+    // Put k older entries ahead of the wide extent of bucket k, so that it takes way k
+    setup_log(12, 40'hA_1000_0000, 32, 16);
+    $display("PROGRESS %s: wide extents in ways 0 to 3 of four buckets in bank 1", test_name);
+    for (int k = 1; k < 4; k++) begin
+      for (int j = 0; j < k; j++) begin
+        wcj_cmd c;
+        c = make_write(bucket[k] + 36'(8192 * (j + 1)), 1);
+        fillers.push_back(c);
+        send(c);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      send(make_write(bucket[k], 8));
+    end
+    wait_all(20000);
+
+    // Let the older entries age and leave, which frees the ways below each wide extent
+    start = cycle;
+    foreach (fillers[i]) begin
+      while (!model.backend_has(longint'(fillers[i].lba), fillers[i].serial) && cycle <= start + 20000) begin
+        @(posedge clk);
+      end
+      if (!model.backend_has(longint'(fillers[i].lba), fillers[i].serial)) begin
+        fail($sformatf("%s did not reach the backend within 20000 cycles after it aged", fillers[i].name()));
+      end
+    end
+    tick(500);
+
+    // Age everything and hold it, with the single sector in the window's bottom entry
+    cfg_write(REG_RUN_HOLD, 32000, ST_OK);
+    cfg_write(REG_AGE_LIMIT, 0, ST_OK);
+    $display("PROGRESS %s: entries held in the window while the scanner offers them again", test_name);
+    single = make_write(36'h0_0077_0813, 1);
+    run_cmd(single);
+    tick(2 * SWEEP_CYCLES + 1000);
+
+    // Split each wide extent while the window holds it
+    $display("PROGRESS %s: writes split the extents that the window holds", test_name);
+    for (int k = 0; k < 4; k++) begin
+      send(make_write(bucket[k] + 36'd2, 2));
+    end
+    wait_all(20000);
+    tick(SWEEP_CYCLES + 1000);
+
+    // Release everything with the backend stalled, so that no retire drops a copy first. The
+    // window counts the wait in eighths of RUN_HOLD, and the eighth under way keeps its old length.
+    be_ready_pct = 0;
+    start = cycle;
+    cfg_write(REG_RUN_HOLD, 8, ST_OK);
+    tick(4500);
+    be_ready_pct = 100;
+    while (model.held_sectors() > 0) begin
+      @(posedge clk);
+      if (cycle > start + 40000) begin
+        fail($sformatf("%0d sectors not at the backend 40000 cycles after RUN_HOLD was lowered from 32000",
+                       model.held_sectors()));
+        break;
+      end
+    end
+    $display("PROGRESS %s: every held entry reached the backend once", test_name);
+  endtask
+
+  task automatic test_window();
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+    latency_min = '{20, 20};
+    latency_max = '{40, 40};
+    b_latency_min = 20;
+    b_latency_max = 40;
+    setup_log(12, 40'hA_0000_0000, 20'hF_FFFF, 64);
+    forced_oldest();
+    drain(40000);
+    held_entries();
+    drain(40000);
+  endtask
+
+  // Live counts of every segment, and the tail's segment at three quarters full
+
+  task automatic test_log();
+    wcj_cmd pin;
+    wcj_cmd middle;
+    longint unsigned start;
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+    latency_min = '{20, 20};
+    latency_max = '{40, 40};
+    b_latency_min = 20;
+    b_latency_max = 40;
+
+    // Each write fills one segment and adds an entry in each bank in the same cycle
+    setup_log(9, 40'hB_0000_0000, 96, 16);
+    $display("PROGRESS %s: writes across a chunk boundary filling every segment, three times over", test_name);
+    for (int i = 0; i < 3 * 64; i++) begin
+      send(make_write(36'h0_0060_0000 + 36'(16 * pick(0, 4095)) + 36'(pick(9, 15)), 8));
+      while (send_queue.size() > 4) begin
+        @(posedge clk);
+      end
+    end
+    wait_all(60000);
+
+    // Writes of every size, with reads
+    $display("PROGRESS %s: writes of 1 to 8 sectors with reads over the same log", test_name);
+    for (int i = 0; i < 240; i++) begin
+      bit [35:0] lba;
+      lba = 36'h0_0060_0000 + 36'(pick(0, 4000));
+      send(make_write(lba, pick(1, 8)));
+      if (i % 4 == 0) begin
+        send(make_read(36'h0_0060_0000 + 36'(pick(0, 4000)), pick(1, 8)));
+      end
+      while (send_queue.size() > 4) begin
+        @(posedge clk);
+      end
+    end
+    wait_all(60000);
+    read_back_all();
+    drain(40000);
+
+    // Pin the tail in segment 0, leave one sector in segment 32 and fill the log to 75%
+    setup_log(14, 40'hB_1000_0000, 20'hF_FFFF, 64);
+    $display("PROGRESS %s: LOG_SIZE 14 filled to three quarters with the tail held in segment 0", test_name);
+    be_ready_pct = 0;
+    pin = make_write(36'h0_0070_0000, 1);
+    send(pin);
+    while (model.allocated < 8192) begin
+      send(make_write(36'h0_0071_0000, 8));
+      while (send_queue.size() > 2) begin
+        @(posedge clk);
+      end
+    end
+    wait_sent();
+    middle = make_write(36'h0_0072_0000, 1);
+    send(middle);
+    wait_sent();
+    $display("PROGRESS %s: %s placed at log sector %0d", test_name, middle.name(), model.allocated - 1);
+    while (model.allocated < 12288 + 64) begin
+      send(make_write(36'h0_0071_0000, 8));
+      while (send_queue.size() > 2) begin
+        @(posedge clk);
+      end
+    end
+    wait_all(20000);
+
+    // Let the scanner pass every bucket while the backend holds the tail's run
+    tick(2 * SWEEP_CYCLES);
+    be_ready_pct = 100;
+    start = cycle;
+    while (!model.backend_has(longint'(pin.lba), pin.serial)) begin
+      @(posedge clk);
+      if (cycle > start + 4000) begin
+        fail($sformatf("%s in the tail's segment did not reach the backend with the log 75%% full", pin.name()));
+        break;
+      end
+    end
+    $display("PROGRESS %s: the tail's segment destaged at 75%% full, %0d cycles after the backend was released", test_name,
+             cycle - start);
+    tick(1000);
+    if (backend_time.exists(longint'(middle.lba))) begin
+      fail($sformatf("%s reached the backend, though it has not aged and lies outside the tail's segment", middle.name()));
+    end
+    drain(60000);
+  endtask
+
   // Run selection
 
   // Each test runs in a process of its own
@@ -1876,9 +2168,26 @@ module wcj_tb;
     end
   end
 
+  initial begin : run_window
+    wait (test_running);
+    if (test_name == "window") begin
+      test_window();
+      test_done = 1;
+    end
+  end
+
+  initial begin : run_log
+    wait (test_running);
+    if (test_name == "log") begin
+      test_log();
+      test_done = 1;
+    end
+  end
+
   initial begin : run_unknown
     wait (test_running);
-    if (!(test_name inside {"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress", "review"})) begin
+    if (!(test_name inside {"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress", "review",
+                            "window", "log"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1;
     end
@@ -1914,6 +2223,7 @@ module wcj_tb;
     case (test_name)
       "workload": max_cycles = 80000;
       "mbist": max_cycles = 700000;
+      "log": max_cycles = 400000;
       default: max_cycles = 150000;
     endcase
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin
