@@ -69,3 +69,37 @@ export IR_INPUT_ACTIVITY = 0.2
 export IR_GLOBAL_ACTIVITY = 0.1
 export IR_TRIAL_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export IR_MACRO_MW = fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_64x256 4.5
+
+# Clock tree, and timing repair in both modes at both corners from here on
+export TIMING_CORNERS = slow fast
+export TIMING_MODES = func constraints/func.sdc mbist constraints/mbist.sdc
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_NDR = half
+export CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_SRAM_LEAD = 50
+export CTS_SRAM_LEAD_MAX = 140
+export CTS_SETUP_MARGIN = 10
+export CTS_HOLD_MARGIN = 5
+
+# Skew window of the port registers around the mean clock arrival: a share of the period, or a least value in ps
+export PORT_SKEW_PCT = 5
+export PORT_SKEW_PS = 30
+
+# Global route, and repair on its wires
+export ROUTE_ADJUSTMENT =
+export ROUTE_SETUP_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 5
+export ANTENNA_MARGIN = 10
+
+# Detailed route
+export ROUTE_END_ITERATION = 64
+export ROUTE_SEED = 0
+
+# Fill
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# GDS merge: the SRAM macros have no layout in the platform
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,4 +1,4 @@
-# Flow from the netlist to placement
+# Flow from the netlist to the GDS
 
 # The settings in flow/config.mk are read with the tools' rules, ahead of this file
 
@@ -19,8 +19,12 @@ power_SETTINGS := POWER_M5 POWER_M6 POWER_M7 POWER_M8 POWER_M9 POWER_MACRO_M5 PO
 scan_swap_SETTINGS := SCAN_ENABLE SCAN_OTHER_CLOCKS SCAN_EXCLUDE
 scan_stitch_SETTINGS := SCAN_CHAINS SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT PLACE_DENSITY
 place_SETTINGS := PLACE_DENSITY PORT_BUFFER CASE_PORTS PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN
+cts_SETTINGS := TIMING_CORNERS TIMING_MODES CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_NDR CTS_SRAM_BUFFER CTS_SRAM_LEAD CTS_SRAM_LEAD_MAX CTS_SETUP_MARGIN CTS_HOLD_MARGIN PORT_SKEW_PCT PORT_SKEW_PS
+groute_SETTINGS := TIMING_CORNERS TIMING_MODES SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN
+droute_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITERATION ROUTE_SEED
+final_SETTINGS := TIMING_CORNERS TIMING_MODES FILL_CELLS
 
-FLOW_STAGES := floorplan macros pins taps power scan_swap scan_stitch place
+FLOW_STAGES := floorplan macros pins taps power scan_swap scan_stitch place cts groute droute final
 $(foreach stage,$(FLOW_STAGES),$(shell mkdir -p $(FLOW_BUILD)/$(stage); \
   echo '$(foreach name,$($(stage)_SETTINGS),$(name)=$($(name)))' > $(FLOW_BUILD)/$(stage)/settings.new; \
   cmp -s $(FLOW_BUILD)/$(stage)/settings.new $(FLOW_BUILD)/$(stage)/settings.txt && rm $(FLOW_BUILD)/$(stage)/settings.new \
@@ -47,6 +51,50 @@ $(eval $(call chain_stage,power,taps,$(BUMP_MAP)))
 $(eval $(call chain_stage,scan_swap,power))
 $(eval $(call chain_stage,scan_stitch,scan_swap))
 $(eval $(call chain_stage,place,scan_stitch))
+$(eval $(call chain_stage,cts,place,flow/report_timing.tcl flow/scan_enable.tcl))
+$(eval $(call chain_stage,groute,cts,flow/report_timing.tcl flow/scan_enable.tcl $(FLOW_BUILD)/cts/clock_check.txt))
+$(eval $(call chain_stage,droute,groute))
+$(eval $(call chain_stage,final,droute,flow/report_timing.tcl))
+
+# From the clock tree on, every stage times both modes at both corners
+$(foreach stage,cts groute droute final,$(eval $(FLOW_BUILD)/$(stage)/$(TOP).odb: export FLOW_CORNERS = $(TIMING_CORNERS)))
+$(foreach stage,cts groute droute final,$(eval $(FLOW_BUILD)/$(stage)/$(TOP).odb: export FLOW_MODES = $(TIMING_MODES)))
+
+# Detailed routing follows the guides of the global route
+$(FLOW_BUILD)/droute/$(TOP).odb: export ROUTE_GUIDES = $(FLOW_BUILD)/groute/$(TOP).guide
+
+# Clock skew and insertion delay at the port registers, which the later stages wait for
+$(FLOW_BUILD)/cts/clock_check.txt: $(FLOW_BUILD)/cts/$(TOP).odb flow/check_clock.tcl $(FLOW_COMMON)
+	FLOW_IN=$< FLOW_CORNERS="$(TIMING_CORNERS)" FLOW_MODES="$(TIMING_MODES)" CHECK_PARASITICS=placement CHECK_REPORT=$@.new \
+	  $(PNR_RUN) flow/check_clock.tcl > $(FLOW_BUILD)/cts/check_clock.log 2>&1 \
+	  || (grep '^clock:' $(FLOW_BUILD)/cts/check_clock.log; tail -5 $(FLOW_BUILD)/cts/check_clock.log; false)
+	grep '^clock:' $(FLOW_BUILD)/cts/check_clock.log
+	mv $@.new $@
+
+# GDS of the final layout, streamed with the platform's layer map and merged with the cells' own layouts
+# The platform has no layout for the SRAM macros, so their cells stay empty, as the platform's own flow leaves them.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst LVT,L,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst LVT,L,$(vt))_220121a.gds)
+$(FLOW_BUILD)/final/$(TOP).gds: $(FLOW_BUILD)/final/$(TOP).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_BUILD)/final/$(TOP).def -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(FLOW_BUILD)/final/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/final/gds.log; false)
+	grep '^gds:' $(FLOW_BUILD)/final/gds.log
+
+# Picture of the final layout for the README, drawn by OpenROAD; the picture is committed
+.PHONY: layout-image
+layout-image: $(FLOW_BUILD)/final/$(TOP).odb flow/layout_image.tcl
+	IMAGE_DEF=$(FLOW_BUILD)/final/$(TOP).def IMAGE_PNG=doc/layout.png IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_BUILD)/final/layout_image.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/final/layout_image.log; false)
+	grep '^layout_image:' $(FLOW_BUILD)/final/layout_image.log
+
+# Run-time copies of the SRAM views without their power, which sign-off's configuration names
+.PHONY: sram-liberty
+sram-liberty:
+	tclsh flow/sram_liberty.tcl $(BUILD)/sram_liberty $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Bump map, from the floorplan's die
 $(BUMP_MAP): $(FLOW_BUILD)/floorplan/$(TOP).odb flow/bumps.tcl
@@ -69,15 +117,18 @@ check-floorplan: $(FLOW_BUILD)/place/$(TOP).odb flow/check_floorplan.tcl
 
 # Constraints and taps of the placed design, ahead of routing
 .PHONY: early
-early: $(FLOW_BUILD)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_BUILD)/place/$(TOP).def --out $(BUILD)/flow/signoff-early
+early: $(FLOW_BUILD)/place/$(TOP).odb sram-liberty
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) --early $(FLOW_BUILD)/place/$(TOP).def --out $(BUILD)/flow/signoff-early
 
 # Feed points of the power grid for sign-off, from the bump map; the file is committed
 .PHONY: power-sources
 power-sources: $(FLOW_BUILD)/power/$(TOP).odb
 	cp $(FLOW_BUILD)/power/sources.toml signoff/$(TOP).power.toml
 
-.PHONY: $(FLOW_STAGES) bumps ir
+.PHONY: $(FLOW_STAGES) bumps ir route gds
 ir: $(FLOW_BUILD)/ir/reports/ir_VDD.csv
+route: final
+gds: $(FLOW_BUILD)/final/$(TOP).gds
+cts: $(FLOW_BUILD)/cts/clock_check.txt
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage)/$(TOP).odb))
 bumps: $(BUMP_MAP)

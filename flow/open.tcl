@@ -4,15 +4,27 @@ set top $::env(TOP)
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 
-# Read the slow corner of every flavour in use, then the macros
-foreach vt $::env(FLOW_VT) {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
-  }
-  read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0]
+# Read each corner of every flavour in use, then the macros: the slow corner alone, or the corners a stage names
+# The macros have a typical view only, which serves at every corner under the constraints' derate.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
+set liberty_files {}
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt $::env(FLOW_VT) {
+    foreach group {AO INVBUF OA SIMPLE} {
+      dict lappend liberty_files $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
+    }
+    dict lappend liberty_files $corner [lindex [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib] 0]
+  }
+  foreach macro $::env(MACROS) {
+    dict lappend liberty_files $corner $lib_dir/$macro.lib
+  }
+  foreach file [dict get $liberty_files $corner] {
+    read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $file
+  }
 }
 
 # Continue from the last stage, or start from the netlist
@@ -30,7 +42,26 @@ if {$::env(FLOW_IN) ne ""} {
   link_design $top
 }
 
-read_sdc $::env(FLOW_SDC)
+# Read the constraints: the flow's SDC, or each mode that a stage names as pairs of a name and an SDC
+# The first mode takes the scenes of the corners; each further mode gets a scene of its own at every corner.
+proc read_constraints {} {
+  if {![info exists ::env(FLOW_MODES)]} {
+    read_sdc $::env(FLOW_SDC)
+    return
+  }
+  foreach {mode sdc} $::env(FLOW_MODES) {
+    read_sdc -mode $mode $sdc
+  }
+}
+read_constraints
+if {[info exists ::env(FLOW_MODES)]} {
+  foreach {mode sdc} [lrange $::env(FLOW_MODES) 2 end] {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $liberty_files $corner]
+    }
+  }
+  set_scene [lindex $corners 0]
+}
 
 # Keep out the cells that synthesis kept out too
 set_dont_use $::env(FLOW_DONT_USE)

@@ -11,3 +11,13 @@ place_die315,earlier,64,placement,125902,10.1,0,7.3,,,45830,floorplan_and_grid.r
 place_depth16,7a6509aac302,16,placement,94273,22.4,0,7.6,,,41349,first_synthesis.rst
 place_depth64,7a6509aac302,64,placement,117665,19.2,0,11.8,,,44902,place_depth64.rst
 equiv_place_depth16,ba8b9c12e687,16,placement,95947,21.8,0,10.5,,,41587,equivalence.rst
+cts_sram_a,7a6509aac302,64,clock tree,148196,-129.4,-11521.9,-198.7,,,47886,clock_tree_sram.rst
+cts_sram_b,7a6509aac302,64,clock tree,133754,9.3,0,5.2,,,46440,clock_tree_sram.rst
+cts_sram_c,7a6509aac302,64,clock tree,126935,5.2,0,6.2,,,45814,clock_tree_sram.rst
+cts_sram_d,7a6509aac302,64,clock tree,126235,1.4,0,5.9,,,45767,clock_tree_sram.rst
+cts_sram_e,7a6509aac302,64,clock tree,129537,2.4,0,0.9,,,46008,clock_tree_sram.rst
+cts_sram_f,7a6509aac302,64,clock tree,124807,1.4,0,5.9,,,45656,clock_tree_sram.rst
+cts_sram_g,7a6509aac302,64,clock tree,121446,-9.6,-9.6,-216.6,,,45392,clock_tree_sram.rst
+route_depth64,7a6509aac302,64,final,128701,2.8,0,3.4,0,0,45995,clock_tree_sram.rst
+route_depth16_run1,ba8b9c12e687,16,final,104881,26.3,0,4.1,0,0,42524,route_depth16.rst
+route_depth16_run2,dc50033fd980,16,final,109916,42.3,0,6.9,0,0,42941,route_depth16.rst

@@ -1,10 +1,14 @@
 include = ["signoff/wcj_top.limits.toml", "signoff/wcj_top.power.toml"]
 design = "design.json"
 
+# Build folder of the flow; -D build=build/NAME points sign-off at another one
+[vars]
+build = "build"
+
 [files]
-synth = "build/wcj_top/synth/wcj_top.v"
-def = "build/wcj_top/final/wcj_top.def"
-gds = "build/wcj_top/final/wcj_top.gds"
+synth = "$build/wcj_top/synth/wcj_top.v"
+def = "$build/wcj_top/final/wcj_top.def"
+gds = "$build/wcj_top/final/wcj_top.gds"
 
 [[mode]]
 name = "func"
@@ -49,14 +53,18 @@ scheme = "synchroniser"
 from = ["u_append.u_stage*.bist_fail", "u_bank*.u_way*.bist_fail", "u_gather.g_ring[*].u_gather.bist_fail", "u_read.u_asm*.bist_fail", "u_test.u_mbist.bist_busy", "u_test.u_mbist.done", "u_test.u_mbist.fail", "u_test.u_mbist.refused"]
 reason = "each status bit crosses through its own two-stage synchroniser and is stable once done is set, before the TAP captures it"
 
+# SRAM views without power, written by 'make sram-liberty', so that each macro counts at exactly its stated power
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sram_models/fakeram_256x128.sv"]
+lib = { slow = "$build/sram_liberty/fakeram_256x128.lib", typical = "$build/sram_liberty/fakeram_256x128.lib", fast = "$build/sram_liberty/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sram_models/fakeram_256x64.sv"]
+lib = { slow = "$build/sram_liberty/fakeram_256x64.lib", typical = "$build/sram_liberty/fakeram_256x64.lib", fast = "$build/sram_liberty/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/sram_models/fakeram7_64x256.sv"]
+lib = { slow = "$build/sram_liberty/fakeram7_64x256.lib", typical = "$build/sram_liberty/fakeram7_64x256.lib", fast = "$build/sram_liberty/fakeram7_64x256.lib" }
