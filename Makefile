@@ -17,21 +17,22 @@ include tools/checks.mk
 # Sign-off's function checks on the sources
 .PHONY: function
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
 
-# Slack of the placed design against signoff/pending
+# Slack of the placed and the routed design against signoff/pending
 .PHONY: check-slack
-check-slack: place
+check-slack: final
 	tclsh flow/check_slack.tcl place $(BUILD)/$(TOP)/place/reports signoff/pending
+	tclsh flow/check_slack.tcl final $(BUILD)/$(TOP)/final/reports signoff/pending
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := function place check-slack check-floorplan check-targets scan-sim mbist-sim early xcheck equiv
+CI_STEPS := function route gds check-slack check-floorplan check-targets scan-sim mbist-sim early xcheck equiv
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step started at $$(date +%T)"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step CHECK_DEF=$(BUILD)/$(TOP)/final/$(TOP).def; then \
 	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
