@@ -19,10 +19,11 @@ include tools/checks.mk
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
 
-# Slack of the placed and the routed design against signoff/pending
+# Slack of the placed and the routed design against signoff/pending. Hold
+# is judged only once the clock tree is built and hold is repaired.
 .PHONY: check-slack
 check-slack: final
-	tclsh flow/check_slack.tcl place $(BUILD)/$(TOP)/place/reports signoff/pending
+	tclsh flow/check_slack.tcl place $(BUILD)/$(TOP)/place/reports signoff/pending setup
 	tclsh flow/check_slack.tcl final $(BUILD)/$(TOP)/final/reports signoff/pending
 
 # Continuous integration: every step runs, and the last line counts them
@@ -40,3 +41,10 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Whole sign-off of the routed design, then the project's own checks
+ROUTED_DEF := $(BUILD)/$(TOP)/final/$(TOP).def
+.PHONY: signoff
+signoff: gds sram-liberty
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD)
+	$(MAKE) --no-print-directory scan-sim mbist-sim check-targets ir-report CHECK_DEF=$(ROUTED_DEF)

@@ -1,7 +1,10 @@
 # Slack gate of a flow stage
 
-# Usage: tclsh flow/check_slack.tcl STAGE REPORT_DIR PENDING_FILE
-lassign $argv stage reports pending
+# Usage: tclsh flow/check_slack.tcl STAGE REPORT_DIR PENDING_FILE ?CHECKS?
+lassign $argv stage reports pending checks
+if {$checks eq ""} {
+  set checks {setup hold}
+}
 set failures 0
 
 # Read a figure from a stage report
@@ -36,6 +39,9 @@ if {[file exists $pending]} {
 
 # Judge setup and hold of the stage
 foreach {check file pattern} [list setup $reports/setup.txt {worst slack max} hold $reports/hold.txt {worst slack min}] {
+  if {$check ni $checks} {
+    continue
+  }
   set value [figure $file $pattern]
   if {$value eq ""} {
     continue

@@ -68,3 +68,15 @@ lib = { slow = "$build/sram_liberty/fakeram_256x64.lib", typical = "$build/sram_
 name = "fakeram7_64x256"
 model = ["rtl/sram_models/fakeram7_64x256.sv"]
 lib = { slow = "$build/sram_liberty/fakeram7_64x256.lib", typical = "$build/sram_liberty/fakeram7_64x256.lib", fast = "$build/sram_liberty/fakeram7_64x256.lib" }
+
+# Outputs that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen"]
+reason = "every log read is one burst of one sector, so axi_arlen is always 15 as the interface specification states"
+
+# Scan needs only scan_en
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is the chip test controller's; the block's scan needs only scan_en, because its flops take the core reset synchronously and its clock gates take scan_en as their test enable"
