@@ -766,6 +766,17 @@ about 9,000 um2, and the die to about 276 x 207 um, which still passes the
 staging-row test with 1.9 um to spare and keeps 7 VDD and 7 VSS bumps.
 The depth bounds how far back destage can merge, not the line rate.
 
+The first synthesis of the full RTL gave 105,558 cells at a depth of 64 and
+84,664 at 16, about 440 cells an entry, and the placed count was 117,665 at
+64 and 94,273 at 16. The logic outside the window places near 87,000 cells
+alone, well above the estimate, mostly in the 256-bit port registers and skid
+buffers, the live counts of the log space, the response queue and the
+inverter after every flip-flop, since ASAP7's flip-flops have an inverted
+output only. No depth from 16 to 80 reaches 80,000, so the depth is 16, the
+nearest. The routed design at that depth holds 107,431 cells without taps and
+fill, and the die is 301.32 x 225.99 um at 61.7% starting utilization, with
+11 VDD and 13 VSS core bumps.
+
 Verification and sign-off
 -------------------------
 
