@@ -75,3 +75,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_cmd_beats_per_kcycle"
 min = 990
+
+# outline at RTL freeze, 301.32 x 225.99 um, 4:3 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 68096
