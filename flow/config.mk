@@ -6,7 +6,8 @@ export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
 export PLACE_SITE = asap7sc7p5t
 export FLOW_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-# Floorplan
+# Floorplan: the outline at RTL freeze, in um; left empty, the die is sized for CORE_UTILIZATION
+export DIE_SIZE = 301.32 225.99
 export CORE_UTILIZATION = 62
 export CORE_MARGIN = 1.08
 export KEEPOUT_SIZE = 35

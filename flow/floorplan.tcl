@@ -26,30 +26,36 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set keepout $::env(KEEPOUT_SIZE)
 set needed [expr {($cell_area + $scan_area + $macro_area) / $utilization + $keepout * $keepout}]
 
-# Grow a 4:3 die on the row and site grid until its core holds that area
+# Take the frozen outline, or grow a 4:3 die on the row and site grid until its core holds that area
 # A step of 0.27 um in height and 0.36 um in width keeps both the row height and the site width whole.
 set margin $::env(CORE_MARGIN)
-set steps [expr {int(sqrt($needed / (1.08 * 0.81)))}]
-while {(1.08 * $steps - 2 * $margin) * (0.81 * $steps - 2 * $margin) < $needed} {
-  incr steps
-}
-
-# Grow it by up to a point of utilization where that brings more bumps inside the die
-# Each bump column or row lost at an edge leaves that edge's cells far from their supply.
 source $::env(FLOW_DIR)/bumps.tcl
-set chosen $steps
-set most 0
-for {set candidate $steps} {1} {incr candidate} {
-  set core_area [expr {(1.08 * $candidate - 2 * $margin) * (0.81 * $candidate - 2 * $margin) - $keepout * $keepout}]
-  if {100 * ($cell_area + $scan_area + $macro_area) / $core_area < $::env(CORE_UTILIZATION) - 1} break
-  set count [llength [lsearch -all -index 2 [bump_sites [expr {1.08 * $candidate}] [expr {0.81 * $candidate}]] core]]
-  if {$count > $most} {
-    set chosen $candidate
-    set most $count
+if {$::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+  set most [llength [lsearch -all -index 2 [bump_sites $die_width $die_height] core]]
+  puts [format "floorplan: frozen outline %.2f x %.2f um" $die_width $die_height]
+} else {
+  set steps [expr {int(sqrt($needed / (1.08 * 0.81)))}]
+  while {(1.08 * $steps - 2 * $margin) * (0.81 * $steps - 2 * $margin) < $needed} {
+    incr steps
   }
+
+  # Grow it by up to a point of utilization where that brings more bumps inside the die
+  # Each bump column or row lost at an edge leaves that edge's cells far from their supply.
+  set chosen $steps
+  set most 0
+  for {set candidate $steps} {1} {incr candidate} {
+    set core_area [expr {(1.08 * $candidate - 2 * $margin) * (0.81 * $candidate - 2 * $margin) - $keepout * $keepout}]
+    if {100 * ($cell_area + $scan_area + $macro_area) / $core_area < $::env(CORE_UTILIZATION) - 1} break
+    set count [llength [lsearch -all -index 2 [bump_sites [expr {1.08 * $candidate}] [expr {0.81 * $candidate}]] core]]
+    if {$count > $most} {
+      set chosen $candidate
+      set most $count
+    }
+  }
+  set die_width [expr {1.08 * $chosen}]
+  set die_height [expr {0.81 * $chosen}]
 }
-set die_width [expr {1.08 * $chosen}]
-set die_height [expr {0.81 * $chosen}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
