@@ -482,29 +482,69 @@ Outline
 The outline is a 4:3 rectangle, wider than tall, sized at 62% starting
 utilization. Utilization is the standard-cell area after synthesis and scan
 plus the macro area, over the core area less the 35 x 35 = 1,225 um2 keep-out.
+The core keeps a margin of 1.08 um (four rows) on each side, and the die grows
+in steps of 1.08 x 0.81 um, which keep it 4:3 and the core a whole number of
+rows (0.27 um) and sites (0.054 um).
 
-The cell area is an estimate until the first synthesis has been counted. The
-size estimate below gives about 71,600 cells after synthesis and scan, of
-which about 16,000 are flops (5,336 in the SRAM wrappers, 64 x 85 = 5,440 in
-the window and about 5,000 elsewhere). At 0.36 um2 a scan flop (SDFHx1) and
-about 0.08 um2 for the other cells, that is 5,800 + 4,500, about 10,000 um2.
+The outline was derived from the synthesis at RTL freeze (86,641 cells at a
+``WINDOW_DEPTH`` of 16) and is now fixed. The floorplan stage takes it as the
+setting ``DIE_SIZE`` and reports the utilization that it gives, and the
+specification's limits hold the die area to at most 68,096 um2. The areas are
+those that the floorplan stage summed in the routed run at RTL freeze
+(*Routed layout at RTL freeze*), with the method of *Die size and power grid*.
 
-* core area = (10,000 + 25,600) / 0.62 + 1,225 = 58,600 um2
-* width = sqrt(58,600 x 4 / 3) = 280 um, height = 210 um
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
 
-The arithmetic takes the core as the die, and the flow then adds a margin of
-1.08 um (four rows) on each side. Replace the cell area with the first
-synthesis' count and derive the outline again. The floorplan check in CI holds
-the placed design to 62%.
+   * - Item
+     - Value
+     - Source
+   * - standard cells after synthesis
+     - 13,235 um2
+     - floorplan stage
+   * - scan twins (23,455 flops, about 0.073 um2 each)
+     - 1,710 um2
+     - floorplan stage
+   * - macros (22)
+     - 25,584 um2
+     - floorplan stage, section Memories
+   * - sum
+     - 40,529 um2
+     -
+   * - core needed, 40,529 / 0.62 + 1,225
+     - 66,594 um2
+     -
+   * - die, 279 steps of 1.08 x 0.81 um
+     - 301.32 x 225.99 um, 68,095.3 um2
+     - floorplan stage
+   * - core, (301.32 - 2.16) x (225.99 - 2.16)
+     - 66,961 um2
+     -
+   * - core less keep-out
+     - 65,736 um2
+     -
+   * - starting utilization, 40,529 / 65,736
+     - 61.7%
+     - floorplan stage
+   * - core bumps
+     - 11 VDD, 13 VSS
+     - section Bumps
+
+At 278 steps the core is 298.08 x 223.02 = 66,478 um2, short of the 66,594
+um2 needed, so 279 steps is the smallest die. The next step (302.40 x
+226.80 um, 61.2%) stays within a point of 62% but brings no more bumps inside
+the die, since another bump column needs a width of 315 um. The floorplan
+check in CI holds the starting utilization within a point below 62%.
 
 Regions
 ~~~~~~~
 
 The monitor keep-out is 35 x 35 um, centred one third of the width in from the
-west edge and at half the height. On the estimated die it spans x = 75.8 to
-110.8 um and y = 87.5 to 122.5 um. It takes no cells and no M1 to M5 wiring,
-and its central 20 x 20 um is also blocked on M6 to M9 for the monitor's own
-feed from its bump. The keep-out takes no halo, since it holds no cells.
+west edge and at half the height. On the die of 301.32 x 225.99 um it spans
+x = 82.94 to 117.94 um and y = 95.50 to 130.50 um. It takes no cells and no
+M1 to M5 wiring, and its central 20 x 20 um is also blocked on M6 to M9 for
+the monitor's own feed from its bump. The keep-out takes no halo, since it
+holds no cells.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +556,7 @@ feed from its bump. The keep-out takes no halo, since it holds no cells.
      - host skid buffers, parser, response formatter
      - next to the host pins
    * - north, over the keep-out
-     - append staging SRAMs in one row, pin edges in facing pairs, flush with the north core edge and with the keep-out's top
+     - append staging SRAMs in one row, pin edges in facing pairs, flush with the north core edge, above the keep-out
      - between the command pins and the AXI4 write pins
    * - north, east of the staging row
      - AW, W and B port registers
@@ -535,19 +575,19 @@ feed from its bump. The keep-out takes no halo, since it holds no cells.
      - between the AXI4 read pins and the backend pins
 
 A row of four staging macros with two pin channels is 79 um wide. West of the
-keep-out there are 75.8 um, less the west strip, and east of it the staging row
-and the gather block (also 79 um) would take 158 of the 169 um and leave no
+keep-out there are 82.9 um, less the west strip, and east of it the staging row
+and the gather block (also 79 um) would take 158 of the 183 um and leave no
 room for the index and the window. The staging row therefore sits above the
-keep-out. Its bottom edge is the keep-out's top at H/2 + 17.5 um, so it fits
-while the following holds:
+keep-out. It is 84 um tall and must clear the keep-out's top at H/2 + 17.5 um,
+so it fits while the following holds:
 
 * H/2 + 17.5 + 84 <= H, so H >= 203 um
-* on a 210 um die, 105 + 17.5 + 84 = 206.5 um, which leaves 3.5 um
+* on the 225.99 um die, 113.0 + 17.5 + 84 = 214.5 um, which leaves 11.5 um
 
-The floorplan switches at 205 um, which keeps at least 1 um for the core margin at
-the north edge. The die is less than 205 um tall when the cell area is under
-about 8,400 um2 ((273.3 x 205 - 1,225) x 0.62 - 25,600), and the staging SRAMs
-then go as a two-by-two block west of the keep-out.
+The floorplan switches at 205 um, which keeps at least 1 um for the core margin
+at the north edge, and below that height the staging SRAMs go as a two-by-two
+block west of the keep-out. On the frozen die the row sits flush with the north
+core edge, and its bottom edge lies 10.4 um above the keep-out's top.
 
 The AXI4 write pins take the west half of the north edge, and over half of
 them lie above the staging row. The macros obstruct only M1 to M4, so these
@@ -572,27 +612,27 @@ Pins
    * - north
      - AXI4 write (west half), AXI4 read (east half)
      - 313 + 313 = 626
-     - 280
-     - 0.45, every ninth M5 track
+     - 301.32
+     - 0.48, every tenth M5 track
    * - west
      - host command (upper half), host response (lower half)
      - 259 + 259 = 518
-     - 210
-     - 0.41 in each half, every eighth M4 track
+     - 225.99
+     - 0.44 in each half, every ninth M4 track
    * - east
      - backend stream
      - 259
-     - 210
-     - 0.81
+     - 225.99
+     - 0.87
    * - south
      - ``clk``, ``rst_n`` (centre), TAP, scan
      - 2 + 5 + 34 = 41
-     - 280
-     - 6.8
+     - 301.32
+     - 7.3
 
 Pins on the north and south edges use M5 and M7, and pins on the west and east
-edges use M4 and M6. The north edge is the densest. Its pitch is 280 / 626 =
-0.447 um, that is 0.447 / 0.048 = 9.3 M5 tracks.
+edges use M4 and M6. The north edge is the densest. Its pitch is
+301.32 / 626 = 0.481 um, that is 0.481 / 0.048 = 10.0 M5 tracks.
 
 Power grid
 ----------
@@ -607,17 +647,17 @@ only sites whose 20 x 20 um landing lies wholly inside the die are used. The
 site over the keep-out (i = j = 0) feeds the monitor, so VDD loses its central
 bump.
 
-On the estimated 280 x 210 um die, W/3 = 93.3 um and H/2 = 105 um. The
-landings fit for i = -1 to 3 (x = 43.3 to 243.3 um) and j = -1 to 1 (y = 55
-to 155 um), which gives 15 sites.
+On the 301.32 x 225.99 um die, W/3 = 100.44 um and H/2 = 113.0 um. The
+landings fit for i = -1 to 3 (x = 50.44 to 250.44 um) and j = -2 to 2
+(y = 13.0 to 213.0 um), which gives 25 sites.
 
-* VDD (i + j even): 2 in row j = 0 and 3 in each of rows j = -1 and 1, so 8,
-  less the monitor's site, 7
-* VSS (i + j odd): 3 in row j = 0 and 2 in each of the other rows, so 7
+* VDD (i + j even): 2 in each of rows j = -2, 0 and 2 and 3 in each of rows
+  j = -1 and 1, so 12, less the monitor's site, 11
+* VSS (i + j odd): 3 in each of rows j = -2, 0 and 2 and 2 in each of rows
+  j = -1 and 1, so 13
 
-The count stays at 7 and 7 for any 4:3 die from 240 x 180 um to 293 x 220 um,
-since i = 3 needs W >= 240 um, i = 4 needs W >= 315 um and j = 2 needs
-H >= 220 um.
+The count stays at 11 and 13 for any 4:3 die at least 220 um tall and under
+315 um wide, since j = 2 needs H >= 220 um and i = 4 needs W >= 315 um.
 
 M9 runs vertical straps and M8 horizontal straps of alternating nets, and each
 bump feeds the straps of its own net under its landing. Below them, M1 and M2
@@ -658,8 +698,10 @@ writes the hand-off IR report with its worst instances.
    * - total
      - about 130 mW
 
-At 0.63 V, 130 mW is 206 mA, so each of the 7 VDD bumps carries about 30 mA
-(37 mA at 1.25 times), and each VSS bump the same.
+The whole sign-off at RTL freeze measured 122.9 mW at the slow corner
+(*Whole sign-off at RTL freeze*). At 0.63 V that is 195 mA, so each of the 11
+VDD bumps carries about 18 mA (22 mA at 1.25 times) and each of the 13 VSS
+bumps about 15 mA (19 mA).
 
 The 22 macros count once, at exactly 77 mW. The platform's SRAM Liberty
 carries a placeholder power of 1.345 pJ on each clock edge and 129 uW of
@@ -727,55 +769,60 @@ uncertainty is 8 ps, and hold is met at the slow and the fast corner.
 
 The window is the expected worst path. It compares one new LBA with every
 entry (a 36-bit compare) and shifts in the same cycle, and the resulting
-position decode drives the enables of 64 x 85 = 5,440 flops. ASAP7 has no
-enable flop, so each enable is a multiplexer. The window is placed as one
-block between the index and the gather. LVT is the base flavour, and SLVT
-stays under 25% of the cells.
+position decode drives the enables of 85 flops an entry (1,360 at the depth
+of 16). ASAP7 has no enable flop, so each enable is a multiplexer. The window
+is placed as one block between the index and the gather. LVT is the base
+flavour, and SLVT stays under 25% of the cells.
 
 Size
 ----
 
-.. list-table::
+``WINDOW_DEPTH`` moves the size most, and is set within 16 to 80 so that the
+placed count comes nearest to 80,000. The estimate made before synthesis,
+about 400 cells an entry and 91,600 placed cells at 64 entries, proved low.
+The first synthesis of the full RTL (*First synthesis of the full RTL*) gave
+about 440 cells an entry, and the logic outside the window places near 87,000
+cells alone, mostly in the 256-bit port registers and skid buffers, the live
+counts of the log space, the response queue and the inverter after every
+flip-flop, since ASAP7's flip-flops have an inverted output only. No depth
+from 16 to 80 reaches 80,000, so the depth is 16, the nearest. The depth
+bounds how far back destage can merge, not the line rate.
+
+At RTL freeze the design at that depth counts as follows. Taps (12,289) and
+fill are not counted.
+
+.. list-table:: Cells at RTL freeze, ``WINDOW_DEPTH`` = 16
    :header-rows: 1
 
    * - Part
-     - Cells (estimate)
-   * - window of 64 entries, about 400 cells an entry
-     - 25,600
-   * - two index banks with merge
-     - 12,000
-   * - 256-bit datapaths and skid buffers
-     - 15,000
-   * - control, AXI4, log space, configuration
-     - 8,000
-   * - MBIST, TAP and SRAM wrappers (5,336 flops, 2,776 multiplexers, compare)
-     - 11,000
-   * - after synthesis and scan
-     - 71,600
-   * - clock tree, repair and hold buffers after placement
-     - 20,000
-   * - placed
-     - 91,600
+     - Cells
+     - Source
+   * - after synthesis (23,467 registers)
+     - 86,641
+     - synthesis, *Routed layout at RTL freeze*
+   * - scan enable tree
+     - 1,036
+     - scan stitch stage
+   * - port buffers
+     - 1,428
+     - final stage, by instance name
+   * - clock tree buffers
+     - 723
+     - *Routed layout at RTL freeze*
+   * - hold buffers
+     - 7,989
+     - *Routed layout at RTL freeze*
+   * - timing and slew repair, less the cells that repair removed
+     - 9,614
+     - the remainder
+   * - placed and routed
+     - 107,431
+     - final stage, *Routed layout at RTL freeze*
 
-``WINDOW_DEPTH`` moves the size most, and is set within 16 to 80 so that the
-placed count comes nearest to 80,000. Placement adds 20,000 / 71,600 = 28%, so
-an entry costs about 400 x 1.28 = 512 placed cells, and the depth comes to
-64 - (91,600 - 80,000) / 512 = 41. Expect 40 to 48 once the first synthesis
-has been counted. At a depth of 41 the cell area drops by about 1,300 um2 to
-about 9,000 um2, and the die to about 276 x 207 um, which still passes the
-staging-row test with 1.9 um to spare and keeps 7 VDD and 7 VSS bumps.
-The depth bounds how far back destage can merge, not the line rate.
-
-The first synthesis of the full RTL gave 105,558 cells at a depth of 64 and
-84,664 at 16, about 440 cells an entry, and the placed count was 117,665 at
-64 and 94,273 at 16. The logic outside the window places near 87,000 cells
-alone, well above the estimate, mostly in the 256-bit port registers and skid
-buffers, the live counts of the log space, the response queue and the
-inverter after every flip-flop, since ASAP7's flip-flops have an inverted
-output only. No depth from 16 to 80 reaches 80,000, so the depth is 16, the
-nearest. The routed design at that depth holds 107,431 cells without taps and
-fill, and the die is 301.32 x 225.99 um at 61.7% starting utilization, with
-11 VDD and 13 VSS core bumps.
+Placement and routing add 107,431 - 86,641 = 20,790 cells, 24% of the
+synthesized count, close to the 20,000 that the estimate allowed. The placed
+count stays above the 80,000 of the specification at every accepted depth,
+and that stands as an open item.
 
 Verification and sign-off
 -------------------------
@@ -806,34 +853,30 @@ design has one level, so flat timing across a hierarchy does not apply.
    * - Target
      - Limit
      - Checked by
-     - Result
    * - line rate
      - at least 990 command beats per 1,000 cycles
      - workload run (``bench_cmd_beats_per_kcycle``)
-     - not run
    * - setup and hold, every mode
      - slow corner, hold also fast, 27 ps and 8 ps uncertainty, 5% OCV
      - sign-off timing
-     - not run
    * - port budgets
      - 360, 450 and 495 ps
      - sign-off timing
-     - not run
    * - SLVT share
      - at most 25% of cells
      - project script
-     - not run
    * - starting utilization
      - 62%
      - floorplan check in CI
-     - not run
+   * - die area
+     - at most 68,096 um2, the outline at RTL freeze
+     - sign-off goal (``die_area_um2``)
    * - static IR drop
      - 2.4% at the workload's power (3% at 1.25 times), each rail
      - sign-off and the 1.25 times report
-     - not run
    * - placed cells
      - about 80,000
      - placed run
-     - not run
 
-None of these has been run at this revision, since the RTL is not yet written.
+The results at RTL freeze are given in *Kutztown-WCJ*, section Status, and in
+*Whole sign-off at RTL freeze*.
