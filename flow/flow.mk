@@ -83,13 +83,22 @@ $(FLOW_BUILD)/final/$(TOP).gds: $(FLOW_BUILD)/final/$(TOP).odb flow/gds.py
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(FLOW_BUILD)/final/gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/final/gds.log; false)
 	grep '^gds:' $(FLOW_BUILD)/final/gds.log
 
-# Picture of the final layout for the README, drawn by OpenROAD; the picture is committed
-.PHONY: layout-image
-layout-image: $(FLOW_BUILD)/final/$(TOP).odb flow/layout_image.tcl
-	IMAGE_DEF=$(FLOW_BUILD)/final/$(TOP).def IMAGE_PNG=doc/layout.png IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_BUILD)/final/layout_image.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/final/layout_image.log; false)
-	grep '^layout_image:' $(FLOW_BUILD)/final/layout_image.log
+# Pictures of the final layout for the documents, generated from its DEF; the PNGs are committed
+# The layout picture shows the floorplan without wires, and the density picture the placed cells per bin.
+PICTURE_WIDTH := 480
+define draw_picture
+	klayout -zz -r flow/layout_picture.py -rd picture=$(1) -rd def_file=$(FLOW_BUILD)/final/$(TOP).def \
+	  -rd lef_files="$(GDS_LEFS)" -rd bump_file=$(BUMP_MAP) -rd width=$(PICTURE_WIDTH) -rd out_file=$(2) \
+	  > $(FLOW_BUILD)/final/$(1)_image.log 2>&1 || (tail -20 $(FLOW_BUILD)/final/$(1)_image.log; false)
+	grep '^picture:' $(FLOW_BUILD)/final/$(1)_image.log
+endef
+
+.PHONY: layout-image density-image
+layout-image: $(FLOW_BUILD)/final/$(TOP).odb $(BUMP_MAP) flow/layout_picture.py
+	$(call draw_picture,layout,doc/layout.png)
+
+density-image: $(FLOW_BUILD)/final/$(TOP).odb flow/layout_picture.py
+	$(call draw_picture,density,doc/density.png)
 
 # Run-time copies of the SRAM views without their power, which sign-off's configuration names
 .PHONY: sram-liberty
