@@ -57,6 +57,15 @@ export SCAN_CHAINS = 16
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 
+# Scan enable tree, rebuilt on the placement: leaf and upper buffers, the sizes a driver may take, the leaves' and the
+# upper levels' fanout and span (half perimeter, um), and the slew target on estimated wires at the slow corner (ps)
+export SCAN_ENABLE_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export SCAN_ENABLE_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_SPAN = 40
+export SCAN_ENABLE_UPPER_FANOUT = 8
+export SCAN_ENABLE_SPAN = 80
+export SCAN_ENABLE_SLEW = 150
+
 # Placement
 export PLACE_DENSITY = 0.68
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
@@ -98,6 +107,14 @@ export ANTENNA_MARGIN = 10
 # Detailed route
 export ROUTE_END_ITERATION = 64
 export ROUTE_SEED = 0
+
+# ECO on the routed design: the slew target on extracted wires at the slow corner (ps), the buffer sizes that a
+# driver may step through, the buffer that it adds, and the rounds of repair and rerouting it may take
+export ECO_SLEW = 300
+export ECO_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export ECO_BUFFER = BUFx8_ASAP7_75t_L
+export ECO_ROUNDS = 2
 
 # Fill
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -19,12 +19,14 @@ power_SETTINGS := POWER_M5 POWER_M6 POWER_M7 POWER_M8 POWER_M9 POWER_MACRO_M5 PO
 scan_swap_SETTINGS := SCAN_ENABLE SCAN_OTHER_CLOCKS SCAN_EXCLUDE
 scan_stitch_SETTINGS := SCAN_CHAINS SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT PLACE_DENSITY
 place_SETTINGS := PLACE_DENSITY PORT_BUFFER CASE_PORTS PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN
+scan_tree_SETTINGS := SCAN_ENABLE SCAN_ENABLE_BUFFERS SCAN_ENABLE_SIZES SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_UPPER_FANOUT SCAN_ENABLE_SPAN SCAN_ENABLE_SLEW
 cts_SETTINGS := TIMING_CORNERS TIMING_MODES CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_NDR CTS_SRAM_BUFFER CTS_SRAM_LEAD CTS_SRAM_LEAD_MAX CTS_SETUP_MARGIN CTS_HOLD_MARGIN PORT_SKEW_PCT PORT_SKEW_PS
 groute_SETTINGS := TIMING_CORNERS TIMING_MODES SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN
 droute_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITERATION ROUTE_SEED
+eco_SETTINGS := SCAN_ENABLE ECO_SLEW ECO_SIZES ECO_BUFFER ECO_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITERATION ROUTE_SEED
 final_SETTINGS := TIMING_CORNERS TIMING_MODES FILL_CELLS
 
-FLOW_STAGES := floorplan macros pins taps power scan_swap scan_stitch place cts groute droute final
+FLOW_STAGES := floorplan macros pins taps power scan_swap scan_stitch place scan_tree cts groute droute eco final
 $(foreach stage,$(FLOW_STAGES),$(shell mkdir -p $(FLOW_BUILD)/$(stage); \
   echo '$(foreach name,$($(stage)_SETTINGS),$(name)=$($(name)))' > $(FLOW_BUILD)/$(stage)/settings.new; \
   cmp -s $(FLOW_BUILD)/$(stage)/settings.new $(FLOW_BUILD)/$(stage)/settings.txt && rm $(FLOW_BUILD)/$(stage)/settings.new \
@@ -51,10 +53,12 @@ $(eval $(call chain_stage,power,taps,$(BUMP_MAP)))
 $(eval $(call chain_stage,scan_swap,power))
 $(eval $(call chain_stage,scan_stitch,scan_swap))
 $(eval $(call chain_stage,place,scan_stitch))
-$(eval $(call chain_stage,cts,place,flow/report_timing.tcl flow/scan_enable.tcl))
+$(eval $(call chain_stage,scan_tree,place,flow/scan_enable.tcl))
+$(eval $(call chain_stage,cts,scan_tree,flow/report_timing.tcl flow/scan_enable.tcl))
 $(eval $(call chain_stage,groute,cts,flow/report_timing.tcl flow/scan_enable.tcl $(FLOW_BUILD)/cts/clock_check.txt))
 $(eval $(call chain_stage,droute,groute))
-$(eval $(call chain_stage,final,droute,flow/report_timing.tcl))
+$(eval $(call chain_stage,eco,droute,flow/scan_enable.tcl))
+$(eval $(call chain_stage,final,eco,flow/report_timing.tcl))
 
 # From the clock tree on, every stage times both modes at both corners
 $(foreach stage,cts groute droute final,$(eval $(FLOW_BUILD)/$(stage)/$(TOP).odb: export FLOW_CORNERS = $(TIMING_CORNERS)))
@@ -141,3 +145,15 @@ gds: $(FLOW_BUILD)/final/$(TOP).gds
 cts: $(FLOW_BUILD)/cts/clock_check.txt
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage)/$(TOP).odb))
 bumps: $(BUMP_MAP)
+
+# Each level of the scan enable tree in a routed database: nets, drivers, fanout, length and slew at the slow corner
+REPORT_DB ?= $(FLOW_BUILD)/final/$(TOP).odb
+REPORT_SPEF ?=
+REPORT_SLEW_LIMIT ?= 320
+.PHONY: scan-enable-report
+scan-enable-report:
+	@test -f $(REPORT_DB) || { echo "scan-enable-report: no database $(REPORT_DB)"; exit 1; }
+	FLOW_IN=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_OUT=$(dir $(REPORT_DB))scan_enable_tree.txt \
+	  REPORT_SLEW_LIMIT=$(REPORT_SLEW_LIMIT) $(PNR_RUN) flow/scan_enable_report.tcl > $(dir $(REPORT_DB))scan_enable_report.log 2>&1 \
+	  || (tail -20 $(dir $(REPORT_DB))scan_enable_report.log; false)
+	grep '^scan_enable_report:' $(dir $(REPORT_DB))scan_enable_report.log

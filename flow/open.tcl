@@ -54,6 +54,33 @@ proc read_constraints {} {
   }
 }
 read_constraints
+
+# Lift or restore every case analysis that the constraints set, in each mode
+# Sign-off judges slew and load on the nets that case analysis holds constant (the scan enable, test mode and
+# MBIST select), so repair and the electrical reports must see them switch.
+proc case_analysis {action} {
+  set pairs [expr {[info exists ::env(FLOW_MODES)] ? $::env(FLOW_MODES) : [list {} $::env(FLOW_SDC)]}]
+  foreach {mode sdc} $pairs {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+      if {![regexp {^\s*set_case_analysis\s+(\S+)\s+(.+)$} $line -> value target]} continue
+      set objects [uplevel #0 [list subst $target]]
+      if {$action eq "free"} {
+        unset_case_analysis $objects
+      } else {
+        set_case_analysis $value $objects
+      }
+    }
+    close $channel
+  }
+  if {[lindex $pairs 0] ne ""} {
+    set_mode [lindex $pairs 0]
+  }
+}
+
 if {[info exists ::env(FLOW_MODES)]} {
   foreach {mode sdc} [lrange $::env(FLOW_MODES) 2 end] {
     foreach corner $corners {

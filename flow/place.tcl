@@ -16,9 +16,11 @@ foreach name $::env(CASE_PORTS) {
   }
 }
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, on the nets that case analysis holds too
 estimate_parasitics -placement
+case_analysis free
 repair_design
+case_analysis restore
 
 # Report the paths as the RTL gives them, before timing repair hides them
 report_worst_slack -max -digits 1 > $reports/setup_before_repair.txt
@@ -47,7 +49,9 @@ report_worst_slack -min -digits 1 > $reports/hold.txt
 report_checks -path_delay max -path_group clk -group_path_count 50 -endpoint_path_count 1 -format end > $reports/worst_ends.txt
 report_checks -path_delay max -path_group clk -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   > $reports/worst_paths.txt
+case_analysis free
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+case_analysis restore
 report_design_area > $reports/area.txt
 
 # Count the placed cells, without taps, and the share of SLVT

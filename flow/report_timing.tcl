@@ -42,7 +42,9 @@ proc report_timing_summary {stage reports} {
         -endpoint_path_count 1 -format end > $reports/worst_ends_$name.txt
     }
   }
+  case_analysis free
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+  case_analysis restore
   report_clock_latency -digits 1 > $reports/clock_latency.txt
   report_design_area > $reports/area.txt
 
