@@ -23,3 +23,5 @@ route_depth16_run1,ba8b9c12e687,16,final,104881,26.3,0,4.1,0,0,42524,route_depth
 route_depth16_run2,dc50033fd980,16,final,109916,42.3,0,6.9,0,0,42941,route_depth16.rst
 route_freeze,8e678e3,16,final,107431,9.1,0,6.2,0,0,42724,route_final.rst
 signoff_freeze,8e678e3,16,sign-off,107431,17.8,0,6.4,0,0,42724,signoff_freeze.rst
+route_scan_tree,d841877,16,final,105273,38.2,0,7.7,0,0,42593,scan_enable_tree.rst
+se1,d841877,16,sign-off slack and electrical,105273,46.2,0,8.0,0,0,42593,scan_enable_tree.rst
