@@ -113,7 +113,7 @@ where ``make model`` shows each fault stopped by its check.
      - An entry on its way from the age scanner to the window missed its invalidation, so a stale extent could later overwrite newer data at the backend.
      - blocking
      - The change broadcast is compared with every entry held or in transit between the bank's stage 1 and the gather.
-     - message model, fault 4; planned: ``review`` run, rewrite of an aged extent in the cycle the scanner offers it
+     - message model, fault 4; ``review`` run, rewrites of an aged extent swept over the cycles in which it passes from the bank to the window, with the log then wrapped onto its sector
    * - S3
      - second review
      - Bank priorities let a read and a write of one LBA pass each other, a lookup overtaking an insert ahead of it or a stalled insert.
@@ -143,10 +143,62 @@ where ``make model`` shows each fault stopped by its check.
      - An insert trims, splits or merges an extent whose run is in the gather. Its retire was skipped, so the part already sent went out again, and a split's right part or a merged entry in another way escaped a refusal by location.
      - serious
      - Every member is retired, and a retire removes the sectors that the member sent from every way with the same tag and log alignment. The window refuses an offer that shares a sector with a member not yet retired, a merged entry keeps its older way, and the tail waits for a member's retire, not its data.
-     - message model, faults 12 and 13; ``index``, ``reset``, ``stress`` and ``window`` runs; the index-bank, window and gather unit testbenches
+     - message model, faults 12 and 13; ``index``, ``reset``, ``stress`` and ``window`` runs; ``log`` run, a run's retire held at the backend while the log wraps onto its segment; the index-bank, window and gather unit testbenches
    * - R15
      - message model
      - A READ whose lookup is still queued when CTRL.enable is cleared lets an MBIST start, and the lookup then reads the index under BIST control.
      - serious
      - The journal is idle only once every READ and WRITE accepted before has been answered.
-     - message model, fault 11; planned: ``mbist`` run, READ and CTRL write back to back, then an MBIST start before the READ is answered
+     - message model, fault 11; ``mbist`` run, READ and CTRL write back to back in both orders, then an MBIST start through the TAP before the READ is answered
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check of the frozen RTL catches 46 of its 50 mutants (28 of
+30 over all modules, 18 of 20 in control logic). The four survivors are
+answered below. Three of them show only when an SRAM fails, which no run of
+the top-level testbench can make, because that testbench reaches the design
+through its ports alone. The MBIST fault testbench (``make mbist-fault``)
+corrupts one word of one macro model at a time between March elements and
+checks the fail bits through the TAP. It fails on each of these three, run on
+sign-off's own mutated netlist, and passes without a mutant. Sign-off does
+not run it, so the check's count stays at 46.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Mutant
+     - Change
+     - Effect
+     - Answer
+   * - 4
+     - ``u_bank1.u_way3.bist_q.req`` stuck at 0 (``wcj_sram_256x64``)
+     - index bank 1 way 3 takes no BIST access and never sets its fail bit
+     - ``mbist-fault``: a corrupted word in that way gives MBIST_STATUS ``0000002``, not ``0008006``
+   * - 23
+     - the synchroniser of MBIST_STATUS bit 11 stuck at 0 (``wcj_sync`` in ``u_tap``)
+     - the fail bit of index bank 0 way 3 never reaches the TAP
+     - ``mbist-fault``: a corrupted word in that way gives ``0000006``, not ``0000806``
+   * - 99
+     - the MARCH arm of ``req_q`` in ``wcj_mbist`` never taken
+     - the March steps through its addresses without one SRAM access and reports done with no failure
+     - ``mbist-fault``: none of the 22 corrupted words is reported
+   * - 94
+     - ``!offer_valid_q`` stuck at 0 in the age scanner's ``slot_free``
+     - a candidate waits in the scanner until the window is ready instead of in the offer register
+     - none: it changes only cycles that the specification leaves free, as written below
+
+Mutant 94 only moves where an aged candidate waits while the window is not
+ready. The design loads it into the offer register, and the window takes it
+in its first ready cycle. The mutant keeps it in the scanner's bucket register
+and loads it in that cycle, so the window takes it a cycle or more later. Both
+registers drop a candidate that a change names, and a forced scan abandons
+either in the same way, so the mutant changes only when an extent is offered,
+and with it the cycles of later refusals, destage reads, runs and retires.
+The specification leaves those cycles free. It bounds only the hold time of
+the oldest window entry, counted from its entry to the window, and the time
+for a scan of every bucket while the window has room, during which the window
+is ready in all but a few cycles of each insert. With the mutant every run of
+the seed-1 draw passes, and the run lengths move by at most 1.3% (the ``log``
+run takes 276,294 cycles against 272,668).

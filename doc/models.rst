@@ -309,7 +309,7 @@ at sector 2. In the pipeline model, cycles count from the first read.
      - the offer register misses the change broadcast (S2)
      - ownership: a log sector is reused while something still uses it
      - W1's entry is offered, W2 overwrites it while the offer is in transit, the tail passes W1's segment, and W3 is allocated on W1's sector that the stale offer still names.
-     - planned, ``review`` run: rewrite an aged extent in the cycle the scanner offers it, with the log near full
+     - ``review`` run: rewrites of an aged extent swept over the cycles in which it passes from the bank to the window, with the log then wrapped onto its sector (*Design review cases in the top-level testbench*)
    * - 5
      - a lookup passes an earlier insert (S3)
      - data: a read misses a sector that the backend does not hold either
@@ -344,7 +344,7 @@ at sector 2. In the pipeline model, cycles count from the first read.
      - the journal counts as idle with a command in progress
      - ownership: the index is served while BIST owns it or holds its pattern
      - A READ is queued, CTRL.enable is cleared, MBIST starts, and the bank then serves the lookup.
-     - planned, ``mbist`` run: READ and CTRL write back to back, then an MBIST start through the TAP before the READ is answered
+     - ``mbist`` run: READ and CTRL write back to back in both orders, then an MBIST start through the TAP before the READ is answered
    * - 12
      - retire by location and sequence, skipped once a change names the member (the design before R14)
      - ownership: a sector reaches the backend twice without a newer write
@@ -354,7 +354,7 @@ at sector 2. In the pipeline model, cycles count from the first read.
      - a gather member guards its log sectors only until its data arrives
      - ownership: a log sector is reused while something still uses it
      - W1's run is sent and its retire waits. W2 overwrites the extent, the tail passes the segment, and W3 is allocated on W1's sector, where the waiting retire would take W3's sector a.
-     - planned, ``log`` run: hold a run's retire behind ordered traffic to its bank while the log wraps onto its segment
+     - ``log`` run: a run's retire held at the backend while the log wraps onto its segment
    * - 14
      - the tail moves only by whole segments
      - deadlock

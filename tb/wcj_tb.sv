@@ -1288,6 +1288,10 @@ module wcj_tb;
     be_ready_pct = 100;
     drain(40000);
 
+    // Refuse a start while a READ sent next to the CTRL write is unanswered, in both orders
+    mbist_behind_read(0);
+    mbist_behind_read(1);
+
     // Run the March to completion
     $display("PROGRESS %s: MBIST start in a disabled, idle journal", test_name);
     tap_trst(50);
@@ -1403,6 +1407,78 @@ module wcj_tb;
     wait_all(20000);
     read_back_all();
     drain(40000);
+  endtask
+
+  // A READ and a CTRL write that clears enable, back to back in an empty journal, and an MBIST start
+  // while the host holds the responses. A CFG_RD goes first, so that with two responses held in the
+  // response path the READ's response is still queued inside the block. With the CTRL write first,
+  // the CTRL write takes effect and only the unanswered READ keeps the journal from idle. With the
+  // READ first, the CTRL write waits behind the READ's response. Either way the start is refused.
+  task automatic mbist_behind_read(bit ctrl_first);
+    wcj_cmd ahead;
+    wcj_cmd read;
+    wcj_cmd ctrl;
+    bit [25:0] status;
+    longint unsigned ready_before;
+    longint unsigned watch_from;
+    longint unsigned start_at;
+    $display("PROGRESS %s: MBIST start with a READ unanswered, %s", test_name,
+             ctrl_first ? "CTRL write then READ" : "READ then CTRL write");
+    cfg_write(REG_CTRL, 1, ST_OK);
+    tap_mbist_run(0);
+    rsp_ready_pct = 0;
+    tick(2);
+
+    // Queue the responses and leave them with the block
+    ahead = make_cfg_read(REG_ID);
+    read = make_read(36'h0_00AB_0000 + 36'(pick(0, 64)), pick(1, 8));
+    ctrl = make_cfg_write(REG_CTRL, 0);
+    send(ahead);
+    if (ctrl_first) begin
+      send(ctrl);
+      send(read);
+    end else begin
+      send(read);
+      send(ctrl);
+    end
+    wait_sent();
+    tick(40);
+
+    // Start MBIST through the TAP, then read the status with the responses still held
+    tap_mbist_run(1);
+    start_at = dr_update_cycle;
+    ready_before = ready_high_cycles;
+    watch_from = cycle;
+    tap_mbist_status(status);
+    if (read.answered_at != 0 || read.processed_at == 0 || read.processed_at >= start_at) begin
+      fail($sformatf("the case was not set up: %s accepted at cycle %0d and answered at cycle %0d, run rose at cycle %0d",
+                     read.name(), read.processed_at, read.answered_at, start_at));
+    end
+    if (status[0] || status[1] || !status[3]) begin
+      fail($sformatf("MBIST start with %s unanswered was not refused: %s", read.name(), mbist_text(status)));
+    end
+    if (ready_high_cycles - ready_before < cycle - watch_from) begin
+      fail("host_cmd_ready fell after the MBIST start that should have been refused");
+    end
+
+    // Take the responses, then the same start in the idle journal is accepted
+    rsp_ready_pct = 100;
+    wait_all(4000);
+    expect_status(read, ctrl_first ? ST_DISABLED : ST_OK);
+    expect_status(ctrl, ST_OK);
+    $display("PROGRESS %s: refused with %s answered %0d cycles after run rose: %s", test_name, read.name(),
+             read.answered_at - start_at, mbist_text(status));
+    tap_mbist_run(0);
+    tap_mbist_run(1);
+    wait_bist_busy();
+    abort_watch = 1;
+    tap_mbist_run(0);
+    abort_at = dr_update_cycle;
+    check_reopen("run was cleared");
+    tap_mbist_status(status);
+    if (status[3] || status[1]) begin
+      fail($sformatf("MBIST start once every response was taken: %s", mbist_text(status)));
+    end
   endtask
 
   // Check that the command port reopens within the synchroniser, drain and index clear time of an abort
@@ -1874,6 +1950,164 @@ module wcj_tb;
     wait_all(40000);
     read_back_all();
     drain(40000);
+
+    // A rewrite of an aged extent in the cycle the scanner offers it
+    rewrite_in_transit();
+  endtask
+
+  // Rewrite of an aged extent in the cycle the scanner offers it to the window
+
+  // Watch the read port for the destage read of one log address
+  bit watch_ar_on = 0;
+  bit [39:0] watch_ar_addr = 0;
+  longint unsigned watch_ar_at = 0;
+
+  always @(posedge clk) begin : ar_watch
+    if (watch_ar_on && watch_ar_at == 0 && axi_arvalid === 1'b1 && axi_arready && axi_arid === 1'b1
+        && axi_araddr == watch_ar_addr) begin
+      watch_ar_at = cycle;
+    end
+  end
+
+  // Both extents lie in bank 0, set 40, which the scanner reaches about 80 bucket visits after the
+  // index clear, well after they are written. The one ahead takes way 0 and is offered first, so
+  // the target in way 1 waits in the scanner while the window takes the first. Fillers and the
+  // last write use other buckets.
+  localparam bit [35:0] OFFER_AHEAD = 36'h0_0246_A500;
+  localparam bit [35:0] OFFER_LBA = 36'h0_0246_8500;
+  localparam bit [35:0] OFFER_FILL_WIDE = 36'h0_0357_9A10;
+  localparam bit [35:0] OFFER_FILL_SINGLE = 36'h0_0357_9C00;
+  localparam bit [35:0] OFFER_REUSE = 36'h0_0468_AE10;
+  localparam bit [39:0] OFFER_BASE = 40'h9_3000_0000;
+
+  // RUN_HOLD that keeps a window entry past the log's wrap (9 eighths of it, 9,216 cycles)
+  localparam int OFFER_HOLD = 8192;
+
+  // Cycles from queueing a command to the acceptance of its last beat, for 129 beats
+  localparam int OFFER_LEAD = 129;
+
+  // The target's destage read follows its offer by a few tens of cycles at RUN_HOLD 8: the wait
+  // behind the first offer, the window's take and insert, nine eighths of RUN_HOLD, the run walk
+  // and the gather's AR. A rewrite's bucket write falls 7 cycles after its last beat (at most 8 by
+  // the commit latency). The sweep puts that write from OFFER_SWEEP_LOW to OFFER_SWEEP_HIGH
+  // cycles before the calibrated read, which spans the target's way from the bank to the window.
+  localparam int OFFER_SWEEP_LOW = 10;
+  localparam int OFFER_SWEEP_HIGH = 45;
+
+  // Replay from a core reset: two 1-sector writes to one bucket, aged at once, an 8-sector
+  // rewrite of the second whose last beat is accepted on a chosen cycle, a rewrite of the first,
+  // then writes that wrap the log of 512 sectors, so that the next write after them covers both
+  // first log sectors
+  task automatic offer_replay(int hold, int rewrite_end, output longint unsigned ar_at,
+                              output longint unsigned first_done);
+    wcj_cmd first;
+    wcj_cmd target;
+    wcj_cmd rewrite;
+    wcj_cmd reuse;
+    longint unsigned base;
+    core_reset(4, null, rewrite_end == 0 ? "for the calibration replay" :
+                        $sformatf("for a replay with the rewrite ending %0d cycles after the ports opened", rewrite_end));
+    base = ports_opened_at;
+    @(negedge clk);
+    watch_ar_addr = OFFER_BASE + 40'd512;
+    watch_ar_at = 0;
+    watch_ar_on = 1;
+    send(make_cfg_write(REG_LOG_BASE, 64'(OFFER_BASE)));
+    send(make_cfg_write(REG_LOG_SIZE, 9));
+    send(make_cfg_write(REG_AGE_LIMIT, 0));
+    send(make_cfg_write(REG_RUN_HOLD, 64'(hold)));
+    send(make_cfg_write(REG_CTRL, 1));
+    first = make_write(OFFER_AHEAD, 1);
+    send(first);
+    target = make_write(OFFER_LBA, 1);
+    send(target);
+
+    // Without a rewrite, wait for the target's destage read
+    if (rewrite_end == 0) begin
+      while (watch_ar_at == 0 && cycle < base + 8000) begin
+        @(posedge clk);
+      end
+    end else begin
+      watch_ar_on = 0;
+      rewrite = make_write(OFFER_LBA, 8);
+      while (cycle < base + longint'(rewrite_end - OFFER_LEAD)) begin
+        @(negedge clk);
+      end
+      send(rewrite);
+      while (rewrite.processed_at == 0) begin
+        @(posedge clk);
+      end
+      if (rewrite.processed_at != base + longint'(rewrite_end)) begin
+        fail($sformatf("the rewrite's last beat was accepted %0d cycles after the ports opened, planned %0d",
+                       rewrite.processed_at - base, rewrite_end));
+      end
+
+      // Empty segment 0, then wide writes and single sectors in alternate segments up to segment
+      // 63, then a write that wraps onto both first log sectors in segment 0
+      send(make_write(OFFER_AHEAD, 1));
+      for (int i = 0; i < 61; i++) begin
+        send((i % 2 == 0) ? make_write(OFFER_FILL_WIDE, 8) : make_write(OFFER_FILL_SINGLE, 1));
+        while (send_queue.size() > 2) begin
+          @(posedge clk);
+        end
+      end
+      reuse = make_write(OFFER_REUSE, 8);
+      send(reuse);
+      wait_all(20000);
+      if (((model.head - 21'd8) & 21'h1FF) != 0) begin
+        fail($sformatf("%s did not take log sector 0 (HEAD 0x%0h after it)", reuse.name(), model.head));
+      end
+
+      // Let the window release what it holds
+      cfg_write(REG_RUN_HOLD, 8, ST_OK);
+    end
+    watch_ar_on = 0;
+    ar_at = (watch_ar_at == 0) ? 0 : watch_ar_at - base;
+    first_done = first.answered_at - base;
+    drain(40000);
+  endtask
+
+  task automatic rewrite_in_transit();
+    longint unsigned ar_at;
+    longint unsigned first_done;
+    longint unsigned replay_ar_at;
+    longint unsigned replay_first_done;
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+    be_ready_pct = 100;
+    latency_min = '{30, 30};
+    latency_max = '{30, 30};
+    b_latency_min = 30;
+    b_latency_max = 30;
+    $display("PROGRESS %s: rewrite of an aged extent in the cycle the scanner offers it", test_name);
+
+    // Calibrate: with RUN_HOLD 8 the target leaves the window nine cycles after it enters, and
+    // its destage read shows when the scanner offered it
+    offer_replay(8, 0, ar_at, first_done);
+    if (ar_at == 0) begin
+      fail("the target extent was never destaged in the calibration replay");
+      return;
+    end
+    $display("PROGRESS %s: calibration: the target's destage read left %0d cycles after the ports opened", test_name,
+             ar_at);
+
+    // Sweep the rewrite across the offer, each from the same reset, with the log wrapped after it
+    for (int lead = OFFER_SWEEP_LOW; lead <= OFFER_SWEEP_HIGH; lead++) begin
+      offer_replay(OFFER_HOLD, int'(ar_at) - 7 - lead, replay_ar_at, replay_first_done);
+      if (replay_first_done != first_done) begin
+        fail($sformatf("the replay diverged before the rewrite: the first write was answered %0d cycles after the ports opened, %0d in the calibration",
+                       replay_first_done, first_done));
+      end
+    end
+
+    // The calibration must repeat exactly, or the sweep did not aim at the offer
+    offer_replay(8, 0, replay_ar_at, replay_first_done);
+    if (replay_ar_at != ar_at || replay_first_done != first_done) begin
+      fail($sformatf("the calibration replay did not repeat: destage read at %0d, first answer at %0d",
+                     replay_ar_at, replay_first_done));
+    end
+    $display("PROGRESS %s: %0d replays put the rewrite's bucket write %0d to %0d cycles before the destage read",
+             test_name, OFFER_SWEEP_HIGH - OFFER_SWEEP_LOW + 1, OFFER_SWEEP_LOW, OFFER_SWEEP_HIGH);
   endtask
 
   // Destage choices: the oldest entry of a full bucket, and entries held in the window
@@ -2088,6 +2322,117 @@ module wcj_tb;
       fail($sformatf("%s reached the backend, though it has not aged and lies outside the tail's segment", middle.name()));
     end
     drain(60000);
+
+    // Hold a run's retire at the backend while the log wraps onto its segment
+    retire_held_wrap();
+  endtask
+
+  // Fail on an AXI4 write burst into a guarded range of log sectors
+  bit guard_on = 0;
+  longint unsigned guard_low = 0;
+  longint unsigned guard_high = 0;
+
+  always @(posedge clk) begin : aw_guard
+    if (guard_on && axi_awvalid === 1'b1 && axi_awready) begin
+      longint unsigned first;
+      longint unsigned last;
+      first = longint'(axi_awaddr) >> 9;
+      last = first + longint'(axi_awlen) / 16;
+      if (first <= guard_high && last >= guard_low) begin
+        fail($sformatf("AW addr 0x%0h len %0d writes log sectors that a run on the backend read, before the backend took the run's last beat",
+                       axi_awaddr, axi_awlen));
+      end
+    end
+  end
+
+  // An 8-sector write fills segment 0 of a 512-sector log and goes to the backend, which holds
+  // the run's last beat. A rewrite then leaves segment 0 without live data, and writes move the
+  // head around the ring until a third write of the same sectors, at the same log place, is due
+  // in segment 0. Until the run's retire those sectors must not be written, and once it is
+  // released every READ and the backend must end with the third write's data.
+  task automatic retire_held_wrap();
+    bit [35:0] lba;
+    wcj_cmd held;
+    wcj_cmd rewrite;
+    wcj_cmd third;
+    wcj_cmd read;
+    longint unsigned start;
+    longint unsigned released_at;
+    int unsigned held_place;
+    int unsigned third_place;
+    longint gap;
+    lba = 36'h0_0081_2340;
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+    be_ready_pct = 100;
+    latency_min = '{20, 20};
+    latency_max = '{40, 40};
+    b_latency_min = 20;
+    b_latency_max = 40;
+    setup_log(9, 40'hB_2000_0000, 0, 8);
+    $display("PROGRESS %s: run held at the backend while the log wraps onto its segment", test_name);
+
+    // Send the run and hold its last beat
+    be_hold_lba = lba;
+    be_hold_enable = 1;
+    be_release = 0;
+    be_release_armed = 0;
+    held = make_write(lba, 8);
+    run_cmd(held);
+    held_place = int'((model.head - 21'd8) & 21'h1FF);
+    start = cycle;
+    while (!be_last_waiting) begin
+      @(posedge clk);
+      if (cycle > start + 8000) begin
+        fail($sformatf("the run of %s did not reach the backend within 8000 cycles", held.name()));
+        be_hold_enable = 0;
+        return;
+      end
+    end
+    guard_low = model.base_sector() + longint'(held_place);
+    guard_high = guard_low + 7;
+    guard_on = 1;
+
+    // Stop aging, rewrite the sectors, then fill segments 2 to 63 with writes that replace each other
+    cfg_write(REG_AGE_LIMIT, 20'hF_FFFF, ST_OK);
+    rewrite = make_write(lba, 8);
+    run_cmd(rewrite);
+    for (int i = 0; i < 62; i++) begin
+      send((i % 2 == 0) ? make_write(36'h0_0091_0000, 8) : make_write(36'h0_0092_0000, 1));
+      while (send_queue.size() > 2) begin
+        @(posedge clk);
+      end
+    end
+    third = make_write(lba, 8);
+    send(third);
+    wait_sent();
+    third_place = int'((model.head - 21'd8) & 21'h1FF);
+    if (third_place != held_place || !be_holding) begin
+      fail($sformatf("the case was not set up: %s at log sector %0d, the held run's at %0d, backend %s", third.name(),
+                     third_place, held_place, be_holding ? "holding" : "released"));
+    end
+    $display("PROGRESS %s: %s is due at log sector %0d, the held run's, while the backend holds the run", test_name,
+             third.name(), third_place);
+
+    // Release the run after a while, then read the sectors back
+    tick(1500);
+    released_at = cycle;
+    be_release = 1;
+    while (be_holding) begin
+      @(posedge clk);
+    end
+    guard_on = 0;
+    be_hold_enable = 0;
+    wait_done(third, 8000);
+    gap = longint'(third.answered_at) - longint'(be_last_accepted_at);
+    $display("PROGRESS %s: %s answered %0d cycles %s the backend took the held run's last beat", test_name,
+             third.name(), (gap < 0) ? -gap : gap, (gap < 0) ? "before" : "after");
+    read = make_read(lba, 8);
+    run_cmd(read);
+    if (read.got_coverage != 8'hFF) begin
+      fail($sformatf("%s after the held run's retire has coverage 0x%02h", read.name(), read.got_coverage));
+    end
+    drain(40000);
   endtask
 
   // Run selection
@@ -2224,6 +2569,7 @@ module wcj_tb;
       "workload": max_cycles = 80000;
       "mbist": max_cycles = 700000;
       "log": max_cycles = 400000;
+      "review": max_cycles = 600000;
       default: max_cycles = 150000;
     endcase
     if ($value$plusargs("max_cycles=%d", max_cycles)) begin
