@@ -30,8 +30,8 @@ clears the fail bits.
 Results
 -------
 
-``make mbist-fault BUILD=/var/cache/wcj-bench`` on the RTL of the working
-tree (frozen RTL, commit ``8e678e3``), with two simulator threads:
+``make mbist-fault`` at commit ``6d7a356``, whose RTL is the one frozen at
+commit ``8e678e3``, with two simulator threads:
 
 .. code-block:: text
 
@@ -43,7 +43,7 @@ tree (frozen RTL, commit ``8e678e3``), with two simulator threads:
   mbist_fault_tb: fail bit 24: word 66 bit 66 inverted 227 cycles into the March, after its write at 66 and before element 1 reads it at 388
   mbist_fault_tb: gather 6, 256x128: MBIST_STATUS 1000006 after 2 polls, 5.52 us
   mbist_fault_tb: good SRAMs after a failed March: MBIST_STATUS 0000002 after 2 polls, 5.52 us
-  mbist-fault: 1 s, log in /var/cache/wcj-bench/mbist-fault/mbist-fault.log
+  mbist-fault: 1 s, log in build/mbist-fault/mbist-fault.log
   mbist-fault: PASS
 
 All 22 runs showed their own fail bit and no other. The first version of the
