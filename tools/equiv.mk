@@ -43,22 +43,38 @@ $(EQUIV_DIR)/$(EQUIV_NETLIST): $(EQUIV_DB) tools/equiv_netlist.tcl
 	  || (tail -20 $(EQUIV_DIR)/netlist.log; false)
 	grep '^equiv:' $(EQUIV_DIR)/netlist.log
 
-# Prove the netlist against the reference; only a proof passes, and an undecided point or the time limit fails
+# Prove a netlist against the reference; only a proof passes, and an undecided point or the time limit fails
 # The check runs in the real folder with its inputs one level below, because the tool refuses a path through a link.
-.PHONY: equiv-proof
-equiv-proof: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/$(EQUIV_NETLIST) tools/equiv.yaml
-	@echo "equiv: $(EQUIV_STAGE) netlist against the RTL, $(EQUIV_THREADS) threads, $(EQUIV_WALL) s at most"
+# $(1) folder, $(2) netlist below it, $(3) what is proved
+define equiv_prove
+	@echo "equiv: $(3) against the RTL, $(EQUIV_THREADS) threads, $(EQUIV_WALL) s at most"
 	@stages=$$(realpath $(SYNTH_DIR)/stages) || exit 1; \
-	cd $(EQUIV_DIR) && cd "$$(pwd -P)" || exit 1; \
+	cd $(1) && cd "$$(pwd -P)" || exit 1; \
 	rm -f job.yaml report.json equiv.log run.log; \
-	sed -e 's|@TOP@|$(TOP)|' -e 's|@NETLIST@|$(EQUIV_NETLIST)|' -e "s|@LIBS@|$(call equiv_list,$(EQUIV_LIBS))|" \
+	sed -e 's|@TOP@|$(TOP)|' -e 's|@NETLIST@|$(2)|' -e "s|@LIBS@|$(call equiv_list,$(EQUIV_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" -e 's|@CONSTANTS@|$(subst =,: ,$(subst $(equiv_space),$(equiv_comma) ,$(EQUIV_HOLD)))|' \
 	  -e "s|@STAGES@|$$stages|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' $(CURDIR)/tools/equiv.yaml > job.yaml || exit 1; \
 	start=$$(date +%s); $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -E 'Verdict|diagnosis|not decided' run.log | sed 's/^.*\] //' | head -20; \
-	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s, log in $(EQUIV_DIR)/equiv.log"; \
+	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s, log in $(1)/equiv.log"; \
 	python3 -c 'import json; r = json.load(open("report.json")); u = r["resources"]; c = r["counted"]; \
 	  print("equiv: %.0f s wall, %.0f s cpu, %d MB peak, %d outputs and %d macro pins compared" \
 	  % (u["wall_s"], u["cpu_s"], u["peak_rss_mb"], c["outputs_compared"], c["box_pins_compared"])); \
 	  r["why"] and print("equiv: " + r["why"])' 2>/dev/null; \
 	if [ $$status -eq 0 ]; then echo "equiv: PASS"; else echo "equiv: FAIL"; exit 1; fi
+endef
+
+.PHONY: equiv-proof
+equiv-proof: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/$(EQUIV_NETLIST) tools/equiv.yaml
+	$(call equiv_prove,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGE) netlist)
+
+# Prove a netlist written elsewhere (EQUIV_FILE, scan outputs already off) in a folder of its own (EQUIV_FILE_DIR),
+# with a copy of the reference beside it
+.PHONY: equiv-file
+equiv-file: $(EQUIV_DIR)/in/ref.v tools/equiv.yaml
+	@test -f "$(EQUIV_FILE)" || { echo "equiv: no netlist $(EQUIV_FILE)"; echo "equiv: FAIL"; exit 1; }
+	@test -n "$(EQUIV_FILE_DIR)" || { echo "equiv: EQUIV_FILE_DIR is not set"; echo "equiv: FAIL"; exit 1; }
+	@mkdir -p $(EQUIV_FILE_DIR)/in
+	@cp -p $(EQUIV_DIR)/in/ref.v* $(EQUIV_FILE_DIR)/in/
+	@cp -p $(EQUIV_FILE) $(EQUIV_FILE_DIR)/in/netlist.v
+	$(call equiv_prove,$(EQUIV_FILE_DIR),in/netlist.v,$(EQUIV_FILE))
