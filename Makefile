@@ -13,6 +13,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 # Sign-off's function checks on the sources
 .PHONY: function

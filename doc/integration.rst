@@ -1,81 +1,135 @@
 Kutztown-WCJ integration notes
 ==============================
 
-Kutztown-WCJ is the write-coalescing journal of one storage tile, and the DPU
-holds eight of them, one in each tile. You receive it as a hardened block,
-``wcj_top``, in ASAP7 at 1.11 GHz, with its own power bumps and a keep-out for
-the tile's process and temperature monitor. Its outline is near 280 x 210 um,
-an estimate until the first synthesis has been counted (*Kutztown-WCJ plan*,
-Floorplan). The ports, packets, registers and reset behaviour are given in
-*Kutztown-WCJ interface*. These notes say what the chip must supply around
-the block.
+``wcj_top`` is the write-coalescing journal of one storage tile, and the DPU
+holds one in each of its eight tiles. You receive it as a hardened block in
+ASAP7, clocked at 1.11 GHz, with its own power bumps and a keep-out for the
+tile's process and temperature monitor. The outline is fixed at 301.32 x
+225.99 um (*Kutztown-WCJ plan*, section Outline). Ports, packets, registers
+and the behaviour of each reset are specified in *Kutztown-WCJ interface*.
+These notes say what the chip must provide around the block.
 
-Edges and neighbours
---------------------
+Each figure measured on the layout is given once, with the run that it comes
+from: the pin counts in the table of pins, and the rest in the table under
+Figures. At this revision they come from the runs of the design at RTL
+freeze.
 
-Every port is registered inside the block. The budgets below are what the
-block leaves to the chip, counted from the clock's mean arrival at the block's
-registers.
+Placement and pins
+------------------
 
-.. list-table::
+Place the block unrotated, so that each interface faces its neighbour: the
+queue engine to the west, the NoC to the north, the backend to the east, and
+clock, reset and test to the south. The block uses M1 to M7 for its signals
+and M8 and M9 for its power straps, and no chip wire may cross it.
+
+Each interface has its own stretch of its edge. Pins on the north and south
+edges alternate between M5 and M7, and pins on the west and east edges between
+M4 and M6. Each pin is a minimum-width shape at the die edge, and the LEF
+gives every position. The table counts the pins of the routed layout at RTL
+freeze (*Routed layout at RTL freeze*). Spans are pin centres, measured from
+the block's lower-left corner.
+
+.. list-table:: Signal pins by edge and layer, routed layout at RTL freeze
    :header-rows: 1
 
    * - Edge
      - Interface
-     - Connects to
+     - Span (um)
+     - M4
+     - M5
+     - M6
+     - M7
      - Pins
-     - Delay left to the chip (in and out)
-   * - west, upper half
+   * - north
+     - AXI4 write (AW, W, B)
+     - x 43.8 to 127.6
+     -
+     - 161
+     -
+     - 152
+     - 313
+   * - north
+     - AXI4 read (AR, R)
+     - x 150.8 to 207.8
+     -
+     - 158
+     -
+     - 155
+     - 313
+   * - west
      - host command stream
-     - queue engine
+     - y 133.1 to 220.9
+     - 126
+     -
+     - 133
+     -
      - 259
-     - 360 ps
-   * - west, lower half
+   * - west
      - host response stream
-     - queue engine
+     - y 5.1 to 69.9
+     - 133
+     -
+     - 126
+     -
      - 259
-     - 360 ps
-   * - north, west half
-     - AXI4 write
-     - NoC adapter
-     - 313
-     - 450 ps
-   * - north, east half
-     - AXI4 read
-     - NoC adapter
-     - 313
-     - 450 ps
    * - east
      - backend stream
-     - backend
+     - y 24.7 to 168.3
+     - 133
+     -
+     - 126
+     -
      - 259
-     - 495 ps
-   * - south, centre
-     - ``clk``, ``rst_n``
-     - clock and reset
+   * - south
+     - ``clk`` (M5), ``rst_n`` (M7)
+     - x 145.8, 155.6
+     -
+     - 1
+     -
+     - 1
+     - 2
+   * - south
+     - TAP (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``)
+     - x 175.2 to 175.6
+     -
      - 2
      -
-   * - south
-     - TAP
-     - chip test controller
+     - 3
      - 5
-     - 25% of the TCK period
    * - south
-     - scan
-     - chip test controller
-     - 34
-     - 25% of the shift period
+     - ``test_mode`` (M5), ``scan_en`` (M7)
+     - x 125.8, 145.6
+     -
+     - 1
+     -
+     - 1
+     - 2
+   * - south
+     - ``scan_in[k]`` and ``scan_out[k]``, side by side
+     - x 11.2 to 290.2, pair k near 18.83 (k + 0.5)
+     -
+     - 22
+     -
+     - 10
+     - 32
+   * - all
+     -
+     -
+     - 392
+     - 345
+     - 385
+     - 322
+     - 1,444
 
-The north edge carries 626 pins at a pitch of 0.45 um, and the pin positions
-are in the LEF. Place the block unrotated, so that each interface faces its
-neighbour. The block uses M1 to M7 for its signals and M8 and M9 for its power
-straps, so no chip wire crosses it.
+By edge, that is 626 pins north (319 on M5, 307 on M7), 518 west (259 each
+on M4 and M6), 259 east (133 on M4, 126 on M6) and 41 south (26 on M5, 15 on
+M7).
 
 NoC adapter
 -----------
 
-The block drives only the AXI4 signals that it needs. The NoC adapter supplies
-the rest with fixed values.
+The block drives only the AXI4 signals that it needs. The NoC adapter must
+supply the rest with fixed values.
 
 .. list-table::
    :header-rows: 1
@@ -90,35 +144,67 @@ the rest with fixed values.
      - all 32 strobes set
    * - AWLOCK, ARLOCK
      - normal access
-   * - AWCACHE, ARCACHE
-     - 0
-   * - AWPROT, ARPROT
+   * - AWCACHE, ARCACHE, AWPROT, ARPROT
      - 0
    * - AWID
      - 0
 
-The block relies on the following order, and the adapter must keep it. Write
-responses return in issue order. Read data of one ID returns in issue order,
-and beats of the two IDs (``axi_arid`` 0 for host reads, 1 for destage) may
-interleave at any beat. Every address is a multiple of 512 bytes, no write
-burst crosses a 4 KB boundary, and every read is one burst of 16 beats.
-``axi_rready`` is high at all times outside reset and the index clear after
-it, because every read is issued with its buffer space reserved. A response
-other than OKAY on B or R makes the journal fatal until the next core reset.
+The adapter must return write responses in issue order, and read data of one
+ID in issue order. Beats of the two read IDs (``axi_arid`` 0 for host reads,
+1 for destage) may interleave at any beat. Every address is a multiple of
+512 bytes, no write burst crosses a 4 KB boundary, and every read is one burst
+of 16 beats. ``axi_rready`` is high at all times outside reset and the index
+clear after it. A response other than OKAY on B or R makes the journal fatal
+until the next core reset.
 
-Reset
------
+Clocks and resets
+-----------------
 
-``rst_n`` is shared by the block, the queue engine, the NoC adapter and the
-backend, as AXI4 requires of its two sides. Assertion is asynchronous. From the
-moment ``rst_n`` falls, every handshake output of the block is low, so no
-transfer completes during reset. Keep ``clk`` running while ``rst_n`` is low,
-and hold it low for at least two ``clk`` cycles, because the core's registers
-take the synchronised reset on a clock edge. After ``rst_n`` rises, the block
-releases its internal reset two clock edges later and clears its index for 256
-cycles. Its handshake outputs stay low until then.
+.. list-table::
+   :header-rows: 1
 
-A core reset drops traffic on both sides of every interface.
+   * - Port
+     - Function
+     - Rate
+     - Notes
+   * - ``clk``
+     - core clock
+     - 1.11 GHz (900.9 ps) in func and mbist, 100 MHz in scan shift
+     - one tree, rooted at the pin, uncertainty 27 ps (setup) and 8 ps (hold)
+   * - ``tck``
+     - TAP clock
+     - 25 MHz
+     - asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset, active low
+     -
+     - asserts asynchronously, released through a two-stage synchroniser
+   * - ``trst_n``
+     - TAP reset, active low
+     -
+     - asynchronous
+
+Each reset can be asserted alone (*Kutztown-WCJ interface*, sections Resets
+and Test access port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - What the ports show
+   * - ``rst_n``
+     - clears the journal, drops acknowledged writes that were not destaged and every partly sent packet, aborts a running MBIST
+     - every handshake output is low from the fall of ``rst_n``, and the first transfer can take place on the 262nd rising edge of ``clk`` after it rises
+   * - ``trst_n``
+     - returns the TAP to Test-Logic-Reset, clears MBIST_CTRL, aborts a running MBIST
+     - nothing, unless an MBIST was aborted, in which case ``host_cmd_ready`` is low until the index clear after it ends (by the 263rd rising edge of ``clk`` after ``trst_n`` falls)
+
+Keep ``clk`` running while ``rst_n`` is low and for the 262 cycles after it
+rises, because the core takes the synchronised reset on clock edges and then
+clears its index. Share ``rst_n`` with the queue engine, the NoC adapter and
+the backend, as AXI4 requires of its two sides, so that each neighbour drops
+its half of every transfer that the block drops.
 
 .. list-table::
    :header-rows: 1
@@ -135,144 +221,388 @@ A core reset drops traffic on both sides of every interface.
    * - backend stream
      - runs in the gather, the rest of a partly sent run
      - the partly received run
-   * - journal
-     - index, window, log pointers, registers and counters
-     -
 
-Writes that were acknowledged but not yet destaged are lost, and the host must
-treat a core reset that way. A core reset also returns the registers to their
-reset values (the journal comes up disabled), aborts a running MBIST and holds
-the BIST select off until a new start command arrives from the TAP.
+The host must treat a core reset as the loss of every write that was
+acknowledged but not yet destaged. The journal comes up disabled.
 
-TAP and scan
+Port budgets
 ------------
 
-``tck`` runs at 25 MHz, asynchronous to ``clk``. The block holds a complete
-IEEE 1149.1 TAP with a 4-bit instruction register and IDCODE 0x15C7A001, the
-same in every tile, so in a chain of the eight tiles each is found by its
-position. ``trst_n`` resets the TAP alone, and functional traffic does not see
-it apart from a short index clear if it aborts an MBIST. Drive ``tdi``,
-``tms`` and ``trst_n`` from the chip's test controller and take ``tdo`` into
-the next TAP or to the chip's TDO.
+Every port is registered inside the block. The specification gives each
+neighbour the external delay below, and the block meets the rest of the
+period. Delays count from the mean arrival of ``clk`` at the block's
+registers, not from the ``clk`` pin, and each hand-off SDC names the register
+that serves as the reference. Balance each neighbour's clock to that
+arrival. The minimum delay is 0 in both directions. An input may therefore
+change just after the block's clock edge, and an output changes no earlier
+than that edge, which leaves the neighbour's own hold time to the chip's clock
+balance.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Functional operation
-     - Scan shift
-   * - ``test_mode``
-     - 0
-     - 1
-   * - ``scan_en``
-     - 0
-     - 1
-   * - ``clk``
-     - 1.11 GHz
-     - shift clock, at most 100 MHz
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - unused
-     - 16 chains
+   * - Interface
+     - Ports
+     - Input and output delay
+     - Driver that sign-off assumes
+     - Load that sign-off assumes
+   * - host streams
+     - ``host_*``
+     - 360 ps
+     - BUFx4_ASAP7_75t_L
+     - 5 fF
+   * - AXI4
+     - ``axi_*``
+     - 450 ps
+     - BUFx4_ASAP7_75t_L
+     - 10 fF
+   * - backend stream
+     - ``be_*``
+     - 495 ps
+     - BUFx4_ASAP7_75t_L
+     - 10 fF
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``
+     - 25% of the TCK period (10 ns)
+     - BUFx4_ASAP7_75t_L
+     - 5 fF
+   * - scan ports in func and mbist
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 25% of the period (225.2 ps)
+     - BUFx4_ASAP7_75t_L
+     - 5 fF
+   * - every port in scan shift
+     -
+     - 25% of the shift period (2.5 ns)
+     - BUFx4_ASAP7_75t_L
+     - as above
 
-Chain lengths and order are in the final netlist. ASAP7's scan flop has only
-an inverted output, so a chain may invert between its input and its output,
-and the pattern generator must take that from the netlist. The TAP flops and
-the asynchronous-clear handshake flops are not on the chains. The block's
-constraints time shift only, and capture with ``test_mode`` high and
-``scan_en`` low is not a timed mode of the block.
+If a neighbour drives a port more weakly, or loads an output more heavily,
+time that port again with the block's Liberty view.
 
-MBIST procedure
+Power and bumps
 ---------------
 
-MBIST runs March C- on all 22 SRAMs in parallel at the core clock, with
-``test_mode`` and ``scan_en`` at 0.
+``VDD`` and ``VSS`` are pins on M9. In the routed design they are the block's
+M9 straps, vertical and 1.6 um wide, in VDD and VSS pairs at a 5.4 um pitch,
+and M8 carries the horizontal straps under them. Connect the chip's bumps to
+them at the bump landings, each 20 x 20 um, where every landing covers three
+or four straps of its own net. No other supply connection is needed.
+
+The bumps form a 50 um array of alternating VDD and VSS, anchored at the
+centre of the monitor keep-out, at (100.44, 113.0) um from the block's
+lower-left corner. Site (i, j) lies at x = 100.44 + 50i and y = 113.0 + 50j,
+and is VDD where i + j is even. The block uses every site whose landing lies
+wholly inside it, which gives 25 sites. The site at the keep-out's centre has
+VDD parity but feeds the monitor, not the block, so the block has 11 VDD and
+13 VSS bumps. Place each tile so that its sites fall on the chip's bump array
+with the same alternation, and give the chip's bump map one monitor bump in
+each tile.
+
+.. list-table:: Bump map, landing centres in um from the block's lower-left corner
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row
+     - x = 50.44
+     - x = 100.44
+     - x = 150.44
+     - x = 200.44
+     - x = 250.44
+   * - y = 213.0
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - y = 163.0
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - y = 113.0
+     - VSS
+     - monitor
+     - VSS
+     - VDD
+     - VSS
+   * - y = 63.0
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - y = 13.0
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+IR drop
+-------
+
+The specification's limit is a static drop of 3% of 0.63 V (18.9 mV) on each
+rail at 1.25 times the power of the sustained workload, at the slow corner.
+In a hierarchy the drops of the levels add, so the limit is shared out
+between them. Sign-off measures the block's own drop from ideal sources on
+the M9 straps under its landings, and the package, the bumps and any chip
+grid above the landings may take only what the block leaves of 3%. The
+block's drop and the share left for the chip are given in the table under
+Figures. If the chip needs a larger share, the block's grid must be made
+stronger and analysed again. The hand-off IR report names the worst instances.
+
+Monitor keep-out
+----------------
+
+The keep-out is 35 x 35 um, centred at one third of the block's width and half
+its height, at x = 82.94 to 117.94 um and y = 95.50 to 130.50 um. The block
+places no cells and no M1 to M5 wiring in it. Its central 20 x 20 um
+(x = 90.44 to 110.44 um, y = 103.0 to 123.0 um), which lies under the monitor's
+bump landing, is also free of M6 to M9, for the monitor's own supply from that
+bump. The block's M6 and M7 signals and its M6 to M9 straps may cross the rest
+of the keep-out. The block carries no signal of the monitor and reserves no
+tracks for one outside the keep-out.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by location after the first global
+placement. Scan shift runs on ``clk`` at up to 100 MHz with ``scan_en`` high
+(active high). The block does not read ``test_mode``. The scan shift
+constraints hold it high, as the tester does, but its value does not matter
+to the block. The TAP flops, the asynchronous-clear flops of the reset
+synchroniser and the handshake outputs, and the first stage of the MBIST run
+synchroniser are not on the chains.
+
+ASAP7's scan flop has only an inverted output. Every flop therefore inverts
+the bit that it passes on, and so does every inverter between flops. A chain
+whose count of inversions is odd gives at ``scan_out`` the complement of what
+was shifted in. The hand-off chain file gives, for each chain, its length, its
+inversions and the polarity that each flop holds. Take them from there when
+you generate patterns.
+
+The block's constraints time shift only. Capture, with ``scan_en`` low, is
+not a timed mode of the block.
+
+MBIST
+-----
+
+MBIST runs March C- on all 22 SRAMs in parallel at the core clock, through
+the TAP (*Kutztown-WCJ interface*, section Test access port). Drive ``tdi``,
+``tms`` and ``trst_n`` from the chip's test controller, and take ``tdo`` into
+the next TAP or to the chip's TDO. The IDCODE is 0x15C7A001 in every tile,
+and in a chain of the eight tiles each is found by its position.
 
 1. Bring the journal to disabled and idle. Send CFG_WR of 0 to CTRL, then
    CFG_RD of STATUS until ``idle`` is set. After a core reset the journal is
    already disabled and idle once ``host_cmd_ready`` has risen.
-2. Through the TAP, load instruction MBIST_CTRL (1000) and shift ``run`` = 0,
-   then ``run`` = 1. The rise of ``run`` starts the March.
+2. Load instruction MBIST_CTRL (1000) and shift ``run`` = 0, then ``run`` = 1.
+   The rise of ``run`` starts the March.
 3. Load instruction MBIST_STATUS (1001) and shift its 26 bits until ``done``
    is set. If ``refused`` is set instead, the journal was not disabled and
    idle, and nothing ran.
-4. Read ``fail`` and the 22 fail bits. Their mapping to the SRAMs is given in
-   *Kutztown-WCJ interface*, section Test access port.
+4. Read ``fail`` and the 22 fail bits, mapped to the SRAMs as the interface
+   specification gives.
 5. Shift ``run`` = 0 under MBIST_CTRL, which readies the next start.
 
-A March takes about 2,600 core cycles (10 accesses to each of 256 words, at
-one access a cycle), under 3 us. Clearing ``run`` during a March aborts it, and
-so do ``trst_n`` and a core reset. The index clear follows every end of MBIST,
-complete or aborted, and ``host_cmd_ready`` is low and ``STATUS.bist_busy`` set
-until it has finished. After a core reset, MBIST starts again only on a new
-rise of ``run``, so step 2 shifts 0 before 1.
+A March takes about 2,600 core cycles (10 accesses to each of 256 words),
+under 3 us. Clearing ``run``, ``trst_n`` or a core reset aborts it. The index
+clear follows every end of MBIST, and ``host_cmd_ready`` is low until it has
+finished.
 
 Hand-off views
 --------------
 
-The views below are built by the Makefile from a clean checkout. At this
-revision the Makefile has no rule for them yet, and none has been built.
+``make handoff`` writes the views of the routed block into
+``build/handoff/``, taken from the final stage of the flow, and reads each
+one back with the tool that consumes it. Its working files and logs are kept
+in ``build/wcj_top/handoff/``. None of them is committed. The IR report is
+the one that ``make ir-report`` writes from sign-off's IR analysis of the
+final layout, so run sign-off, or at least its power and ir checks, on that
+layout before ``make handoff``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-     - Corners or modes
-   * - GDS
-     - merged layout, SRAMs included
+   * - File
+     - Content and use
+     - Corner or mode
+   * - ``wcj_top.odb``, ``wcj_top.def``
+     - the routed database and its DEF with fill, as the final stage wrote them
      -
-   * - LEF
-     - outline, pins, obstructions, supply pins at the bump landings, keep-out
+   * - ``wcj_top.gds``
+     - the layout, to merge into the chip's. The SRAMs have no layout in the kit and stand as empty cells, to be filled with the SRAM layout that the chip uses
      -
-   * - Liberty
-     - timing model of the ports
-     - slow (0.63 V, 100 C), typical, fast
-   * - netlist
-     - final Verilog, scan stitched
+   * - ``wcj_top.lef``
+     - outline, signal pins, the VDD and VSS pins on M9 and the obstructions, for the chip's floorplan and routing
      -
-   * - SPEF
-     - parasitics of the routed block
-     - one set, since ASAP7 has one set of extraction rules
-   * - SDC
-     - clocks, case analysis, port budgets
+   * - ``wcj_top_ss.lib``, ``wcj_top_tt.lib``, ``wcj_top_ff.lib``
+     - timing model of the block's ports in functional mode, for chip timing
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+   * - ``wcj_top.v``
+     - netlist without taps and fill, scan stitched, for simulation and equivalence
+     -
+   * - ``wcj_top_phys.v``
+     - netlist with every cell, taps and fill included, and its supply pins, for LVS and physical checks
+     -
+   * - ``wcj_top_ss.spef``, ``wcj_top_tt.spef``, ``wcj_top_ff.spef``
+     - parasitics of the routed block, for flat timing of the chip with the Liberty of the same corner
+     - SS, TT, FF
+   * - ``wcj_top_func.sdc``, ``wcj_top_scan_shift.sdc``, ``wcj_top_mbist.sdc``
+     - clocks, case analysis, drivers, loads, derates, exceptions and port delays of each mode, as the routed block is timed
      - func, scan_shift, mbist
-   * - routed database
-     - DEF
+   * - ``scan_chains.txt``
+     - the 16 chains with their lengths, inversions, output polarity and flop order, the shift enable and its polarity, and the shift clock
+     - scan_shift
+   * - ``mbist_access.txt``
+     - TAP instructions, the MBIST access sequence, the map of the status and fail bits, and the run time in ``clk`` cycles
+     - mbist
+   * - ``ir_report.txt``
+     - static drop of each rail at 1.25 times the workload's power, with the 20 worst instances of each rail
+     - SS
+   * - ``scan_sim.log``
+     - simulation of a shift through every chain of the final netlist
+     - scan_shift
+   * - ``mbist_sim.log``
+     - simulation of March C- through the TAP on the final netlist
+     - mbist
+   * - ``README.txt``
+     - checksums of the views, and the results of their read-back
      -
-   * - IR report
-     - static drop at 1.25 times the workload's power, worst instances named
-     - slow
 
-Each Liberty view is written in a session of its own corner, from an SDC
-without the port driving cells, so that no arc carries the clock port's driver
-twice. Every port is registered, so no arc passes through an SRAM, and the
-views do not rest on the SRAMs' typical-only timing.
+The abstract blocks M1 to M7 over the whole outline, because the block routes
+signals on all of them. The keep-out's 35 um square on M1 to M5 and the
+monitor's 20 um square on M6 to M9 are listed as obstructions of their own,
+so that you can tell them from the block. The M8 straps, and the parts of the
+M9 straps outside the bump landings, are obstructions as well. Each port of
+VDD and VSS holds the pieces of that net's M9 straps under one landing, each
+as wide as its strap. The
+signal pins lie on the block's own routing tracks, so place the block with its
+origin on a multiple of 2.88 um, the common step of the track pitches of M1
+to M9. Placed off that step, many of the M4 and M6 pins have no access for the
+router.
 
-Power and the monitor
----------------------
+Each timing model is written in a session of its own corner, from the
+functional constraints without their ``set_driving_cell`` lines, because a
+model counts the clock port's driver into every arc. Time the block through
+its model with propagated clocks, as the chip is timed once its tree is
+built. The setup and hold checks at the inputs already hold the block's own
+5% derate, but the clock-to-output arcs do not, so derate the block's
+instance as you derate your own cells. The model has no clock paths inside
+the block that a launch and a capture could share, so its outputs show less
+slack than the flat block by that shared part, which the port table in
+``README.txt`` gives for each interface at SS. ``rst_n`` and ``trst_n`` are bounded in the block by a maximum delay
+without clock latency, which the model does not carry. Constrain them in the
+chip's own constraints.
 
-The block is fed from its own bumps on a 50 um array, anchored at the centre of
-the monitor keep-out. With the block's origin at (x0, y0), site (i, j) lies at
-x = x0 + W/3 + 50i and y = y0 + H/2 + 50j, and is VDD where i + j is even and
-VSS where it is odd. The block uses only the sites whose 20 x 20 um landing
-lies wholly inside it, which on the estimated outline are 7 VDD and 7 VSS
-bumps, each carrying about 30 mA by estimate (*Kutztown-WCJ plan*, Power
-grid). Place each
-tile so that its bump sites fall on the chip's bump array with the same
-alternation.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics. Each was extracted in its corner's own session. Each mode's
+SDC is the project's constraints read on the routed block, with the slow and
+fast corners loaded as the flow times them, and written out with every
+object resolved. Port delays count from the clock arrival at the register
+that ``-reference_pin`` names, which is the register nearest the mean arrival
+of its clock at both corners. Each driving cell is named without its library,
+so that every corner takes its own. The flow times func and mbist, and only
+sign-off times scan_shift.
 
-The site at the keep-out's centre (i = j = 0) has VDD parity but feeds the
-monitor, so the chip's bump map needs one monitor bump in each tile. The
-keep-out is 35 x 35 um, centred one third of the block's width in from its
-west edge and at half its height. The block places no cells and no M1 to M5
-wiring in it, and keeps its central 20 x 20 um free on M6 to M9 as well, for
-the monitor's feed from its bump. The block carries no signal of the monitor
-and reserves no tracks for one outside the keep-out.
+.. list-table:: Read-back of the views
+   :header-rows: 1
 
-The block's limit is a static drop of 3% of 0.63 V on each rail at 1.25 times
-its workload's power, at the slow corner, with its bump landings taken as ideal
-sources. No IR run has been made at this revision. The drop in the package, the bumps and any chip-level grid above the
-landings adds to it. The chip's own limit is therefore shared out between the
-levels. The block takes 3% of it, and the levels above share what remains. If
-the chip's limit leaves no room above 3%, the block's share must be lowered and
-its grid analysed again.
+   * - View
+     - Read back by
+     - Held to
+   * - LEF
+     - the router, into an empty design that holds only the block, placed on the track step
+     - the die and ports of the layout, the pin edges and layers, the keep-out, the supply pins under every landing, and a route to every signal pin without a router violation or wiring fault
+   * - Liberty
+     - the timer, each corner in a design that holds only the block, with the flat block's port constraints and propagated clocks
+     - the flat block's setup and hold slack at every port and the same corner, within 1 ps, without the shared clock credit, and never above the slack with that credit
+   * - netlist, SPEF and SDC
+     - the timer, with the netlist linked from Liberty alone, every mode at every corner
+     - parasitics on every net with a load, and the final stage's own setup and hold slack of func and mbist at SS and FF, within 0.5 ps
+   * - netlist
+     - the equivalence checker, against the RTL with the parameters of synthesis, with ``scan_en`` and ``test_mode`` held low and ``scan_out`` taken off a copy
+     - a proof, which alone passes
+   * - netlist
+     - the scan and MBIST simulations, which run on the netlist written from the final DEF
+     - ``wcj_top.v``, which must be the same netlist but for the order of its wire declarations
+
+The SRAMs have a typical timing view only, which the flow and the views read
+at every corner under a 10% derate. No arc of the timing models passes
+through an SRAM, since every port is registered, but the clock tree's load at
+the SRAMs' clock pins comes from that view. Every timing figure of the SPEF
+and SDC read-back that rests on a path into or out of an SRAM is an estimate
+at every corner, and so are the power and the IR report, whose SRAM power is
+the specification's figure and not a characterised one.
+
+Figures
+-------
+
+The SRAMs have a typical timing view only. The flow and sign-off read that
+view at every corner, not scaled to SS or FF, and the constraints derate its
+delays by 10% (later on setup paths, earlier on hold paths). Every figure that
+rests on SRAM timing is therefore an estimate, and the table marks it. The
+power of the SRAMs is taken from the specification's figures, not from their
+Liberty, and the power and IR figures do not rest on their view.
+
+.. list-table:: Figures at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+     - Estimate
+   * - setup WNS, SS, func and mbist
+     - +17.8 ps
+     - *Whole sign-off at RTL freeze*
+     - yes, SRAM timing
+   * - hold WNS, FF
+     - +6.4 ps
+     - *Whole sign-off at RTL freeze*
+     - yes, SRAM timing
+   * - port budgets, every mode
+     - met
+     - *Whole sign-off at RTL freeze*
+     - no
+   * - ``clk`` insertion at the registers, SS, and register skew
+     - 321 to 356 ps, 34.3 ps
+     - *Routed layout at RTL freeze*
+     - no
+   * - port registers from the mean arrival, worst
+     - 16.1 ps (window 45 ps)
+     - *Routed layout at RTL freeze*
+     - no
+   * - workload power, SS
+     - 122.9 mW
+     - *Whole sign-off at RTL freeze*
+     - no
+   * - block's IR drop at 1.25 times, VDD
+     - 15.16 mV, 2.41%
+     - *Whole sign-off at RTL freeze*
+     - no
+   * - block's IR drop at 1.25 times, VSS
+     - 16.17 mV, 2.57%
+     - *Whole sign-off at RTL freeze*
+     - no
+   * - left for the chip at 1.25 times, VDD
+     - 3.74 mV, 0.59% (18.9 - 15.16 mV)
+     - *Whole sign-off at RTL freeze*
+     - no
+   * - left for the chip at 1.25 times, VSS
+     - 2.73 mV, 0.43% (18.9 - 16.17 mV)
+     - *Whole sign-off at RTL freeze*
+     - no
+   * - mean current a bump at 1.25 times, VDD and VSS
+     - 22 mA and 19 mA (153.6 mW at 0.63 V over 11 and 13 bumps)
+     - *Whole sign-off at RTL freeze*
+     - no
+   * - scan chains
+     - 16 chains of 1,460 (chains 0 to 9) or 1,461 flops (10 to 15), 23,366 flops in all, 101 flops off the chains
+     - scan stitch stage, *Routed layout at RTL freeze*
+     - no
+   * - slew at the scan enable tree, SS
+     - 10 pins over the limit of 320 ps, worst 407 ps (open)
+     - *Whole sign-off at RTL freeze*
+     - no
