@@ -136,6 +136,115 @@ foreach iterm $sram_clocks {
 close $out
 estimate_parasitics -placement
 
+# Order each scan chain leaf by leaf, keeping its ends
+# Neighbours on different leaves of the tree need hold buffers on the shift path, since the later leaf can trail the
+# earlier by the whole skew. The flops of one leaf are therefore joined in a row, and the leaves follow each other in the
+# order in which the stitch placed them, so that the chain's wire stays short.
+proc next_in_chain {net} {
+  set todo [list $net]
+  set passed {}
+  set found {}
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        }
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+            lappend passed $inst
+          }
+        }
+      }
+    }
+  }
+  list $found $passed
+}
+
+set crossings_before 0
+set crossings_after 0
+set passed_all {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  while {1} {
+    lassign [next_in_chain $net] found passed
+    if {[llength $found] != 1} break
+    lappend order [lindex $found 0]
+    if {[llength $order] > 1} {
+      lappend passed_all {*}$passed
+    }
+    set net [[[lindex $found 0] findITerm QN] getNet]
+  }
+
+  # Group the inner flops by leaf net, each group where its flops stood on average
+  set inner [lrange $order 1 end-1]
+  set groups [dict create]
+  set index 0
+  foreach flop $inner {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+    incr index
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
+    lappend ranked [list $mean [lmap member $members { lindex $member 1 }]]
+  }
+  set new_order [list [lindex $order 0]]
+  foreach group [lsort -real -index 0 $ranked] {
+    lappend new_order {*}[lindex $group 1]
+  }
+  lappend new_order [lindex $order end]
+
+  # Count the hops between leaves, before and after
+  foreach list_name {order new_order} total_name {crossings_before crossings_after} {
+    set leaves [lmap flop [set $list_name] { [[$flop findITerm CLK] getNet] getName }]
+    foreach from [lrange $leaves 0 end-1] to [lrange $leaves 1 end] {
+      if {$from ne $to} { incr $total_name }
+    }
+  }
+
+  # Join each SI straight to the QN net of the flop before it
+  foreach from [lrange $new_order 0 end-1] to [lrange $new_order 1 end] {
+    set input [$to findITerm SI]
+    $input disconnect
+    $input connect [[$from findITerm QN] getNet]
+  }
+}
+
+# Remove the buffers and inverters that fed only SI pins of the old order
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  set kept {}
+  foreach inst [lsort -unique $passed_all] {
+    set output_net ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} { set output_net [$term getNet] }
+    }
+    if {$output_net eq "NULL" || $output_net eq ""} continue
+    set loads [llength [lmap term [$output_net getITerms] { if {[$term isInputSignal]} { set term } else continue }]]
+    if {$loads == 0 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr removed
+      set again 1
+    } else {
+      lappend kept $inst
+    }
+  }
+  set passed_all $kept
+}
+puts "cts: scan chains ordered by leaf, $crossings_before hops between leaves before and $crossings_after after, $removed buffers removed"
+estimate_parasitics -placement
+
 # Time the ports from the tree's mean arrival, as sign-off does
 set ::clock_tree_built 1
 read_constraints

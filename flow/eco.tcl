@@ -52,8 +52,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   global_route -start_incremental
 
-  # Repair each net: a larger buffer while one is left, a repeater for the far half of a largest buffer's loads,
-  # or a buffer at the loads' centre for a net that a logic cell drives
+  # Repair each net: a larger buffer while one is left, else a repeater halfway to the loads that it takes over
+  # (the far half of a largest buffer's loads, or every load of a logic cell). The repeater splits the wire, whose
+  # own delay sets the slew of a long net with few loads; placed at the loads, it would leave that wire on its input.
   set changed {}
   set index 0
   dict for {net worst} $slow {
@@ -89,8 +90,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set name "eco_${round}_buffer_$index"
     set inst [odb::dbInst_create $block $repeater $name]
     set new_net [odb::dbNet_create $block ${name}_net]
-    set x [expr {round([tcl::mathop::+ {*}[lmap entry $moved { lindex $entry 1 }]] / double([llength $moved]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap entry $moved { lindex $entry 2 }]] / double([llength $moved]))}]
+    set x [expr {round(([tcl::mathop::+ {*}[lmap entry $moved { lindex $entry 1 }]] / double([llength $moved]) + $driver_x) / 2)}]
+    set y [expr {round(([tcl::mathop::+ {*}[lmap entry $moved { lindex $entry 2 }]] / double([llength $moved]) + $driver_y) / 2)}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     foreach entry $moved {
@@ -101,7 +102,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     [$inst findITerm Y] connect $new_net
     [$inst findITerm A] connect $net
     lappend changed $inst
-    puts [format "eco: %s gets %s for %d of its %d loads, %.0f ps" [$net getName] $name [llength $moved] [llength $loads] $worst]
+    puts [format "eco: %s gets %s halfway to %d of its %d loads, %.0f ps" [$net getName] $name [llength $moved] [llength $loads] $worst]
     incr index
   }
   incr changed_total [llength $changed]
