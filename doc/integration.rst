@@ -369,7 +369,9 @@ Scan
 ----
 
 The block has 16 scan chains, stitched by location after the first global
-placement. Scan shift runs on ``clk`` at up to 100 MHz with ``scan_en`` high
+placement and then ordered leaf by leaf of the clock tree, with their ends in
+place, so that few shift paths cross between leaves. ``scan_en`` feeds a
+buffer tree built on the placement. Scan shift runs on ``clk`` at up to 100 MHz with ``scan_en`` high
 (active high). The block does not read ``test_mode``. The scan shift
 constraints hold it high, as the tester does, but its value does not matter
 to the block. The TAP flops, the asynchronous-clear flops of the reset

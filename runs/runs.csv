@@ -25,3 +25,7 @@ route_freeze,8e678e3,16,final,107431,9.1,0,6.2,0,0,42724,route_final.rst
 signoff_freeze,8e678e3,16,sign-off,107431,17.8,0,6.4,0,0,42724,signoff_freeze.rst
 route_scan_tree,d841877,16,final,105273,38.2,0,7.7,0,0,42593,scan_enable_tree.rst
 se1,d841877,16,sign-off slack and electrical,105273,46.2,0,8.0,0,0,42593,scan_enable_tree.rst
+route_sram_taps_lead110,uncommitted trial,16,final,102438,48.4,0,3.0,0,0,42347,timing_margin.rst
+se2,uncommitted trial,16,sign-off slack and electrical,102438,88.0,0,-40.3,0,0,42347,timing_margin.rst
+route_chains_by_leaf,a7128b3,16,final,103402,46.5,0,8.4,0,0,42394,timing_margin.rst
+se3,a7128b3,16,sign-off slack electrical placement routing power,103402,74.7,0,8.1,0,0,42394,timing_margin.rst
