@@ -11,8 +11,8 @@ These notes say what the chip must provide around the block.
 
 Each figure measured on the layout is given once, with the run that it comes
 from: the pin counts in the table of pins, and the rest in the table under
-Figures. At this revision they come from the runs of the design at RTL
-freeze.
+Figures. At this revision they come from the whole sign-off at closure and
+the routed layout that it judged.
 
 Placement and pins
 ------------------
@@ -549,7 +549,7 @@ rests on SRAM timing is therefore an estimate, and the table marks it. The
 power of the SRAMs is taken from the specification's figures, not from their
 Liberty, and the power and IR figures do not rest on their view.
 
-.. list-table:: Figures at RTL freeze
+.. list-table:: Figures at closure
    :header-rows: 1
 
    * - Figure
@@ -557,54 +557,54 @@ Liberty, and the power and IR figures do not rest on their view.
      - Run
      - Estimate
    * - setup WNS, SS, func and mbist
-     - +17.8 ps
-     - *Whole sign-off at RTL freeze*
+     - +74.7 ps
+     - *Whole sign-off at closure*
      - yes, SRAM timing
    * - hold WNS, FF
-     - +6.4 ps
-     - *Whole sign-off at RTL freeze*
+     - +8.1 ps
+     - *Whole sign-off at closure*
      - yes, SRAM timing
    * - port budgets, every mode
      - met
-     - *Whole sign-off at RTL freeze*
+     - *Whole sign-off at closure*
      - no
    * - ``clk`` insertion at the registers, SS, and register skew
-     - 321 to 356 ps, 34.3 ps
-     - *Routed layout at RTL freeze*
+     - 364 to 391 ps, 27.3 ps
+     - *Whole sign-off at closure*, target check
      - no
    * - port registers from the mean arrival, worst
-     - 16.1 ps (window 45 ps)
-     - *Routed layout at RTL freeze*
+     - 9.7 ps (window 45 ps)
+     - *Whole sign-off at closure*, target check
      - no
    * - workload power, SS
-     - 122.9 mW
-     - *Whole sign-off at RTL freeze*
+     - 122.6 mW
+     - *Whole sign-off at closure*
      - no
    * - block's IR drop at 1.25 times, VDD
-     - 15.16 mV, 2.41%
-     - *Whole sign-off at RTL freeze*
+     - 14.92 mV, 2.37%
+     - *Whole sign-off at closure*
      - no
    * - block's IR drop at 1.25 times, VSS
-     - 16.17 mV, 2.57%
-     - *Whole sign-off at RTL freeze*
+     - 17.40 mV, 2.76%
+     - *Whole sign-off at closure*
      - no
    * - left for the chip at 1.25 times, VDD
-     - 3.74 mV, 0.59% (18.9 - 15.16 mV)
-     - *Whole sign-off at RTL freeze*
+     - 3.98 mV, 0.63% (18.9 - 14.92 mV)
+     - *Whole sign-off at closure*
      - no
    * - left for the chip at 1.25 times, VSS
-     - 2.73 mV, 0.43% (18.9 - 16.17 mV)
-     - *Whole sign-off at RTL freeze*
+     - 1.50 mV, 0.24% (18.9 - 17.40 mV)
+     - *Whole sign-off at closure*
      - no
    * - mean current a bump at 1.25 times, VDD and VSS
-     - 22 mA and 19 mA (153.6 mW at 0.63 V over 11 and 13 bumps)
-     - *Whole sign-off at RTL freeze*
+     - 22 mA and 19 mA (153.3 mW at 0.63 V over 11 and 13 bumps)
+     - *Whole sign-off at closure*
      - no
    * - scan chains
      - 16 chains of 1,460 (chains 0 to 9) or 1,461 flops (10 to 15), 23,366 flops in all, 101 flops off the chains
-     - scan stitch stage, *Routed layout at RTL freeze*
+     - scan stitch stage, scan shift simulation at closure
      - no
-   * - slew at the scan enable tree, SS
-     - 10 pins over the limit of 320 ps, worst 407 ps (open)
-     - *Whole sign-off at RTL freeze*
+   * - worst slew, SS
+     - 267.7 ps (limit 320 ps)
+     - *Whole sign-off at closure*
      - no

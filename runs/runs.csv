@@ -29,3 +29,4 @@ route_sram_taps_lead110,uncommitted trial,16,final,102438,48.4,0,3.0,0,0,42347,t
 se2,uncommitted trial,16,sign-off slack and electrical,102438,88.0,0,-40.3,0,0,42347,timing_margin.rst
 route_chains_by_leaf,a7128b3,16,final,103402,46.5,0,8.4,0,0,42394,timing_margin.rst
 se3,a7128b3,16,sign-off slack electrical placement routing power,103402,74.7,0,8.1,0,0,42394,timing_margin.rst
+signoff_closure,a7128b3,16,sign-off,103402,74.7,0,8.1,0,0,42394,signoff_closure.rst
