@@ -129,7 +129,9 @@ and all-ones starts of Verilator's uninitialized state (seeds 1, 2, 4, 6 and
 7). Random starts 3 and 5 fail at cycle 0, before the reset has acted, on an
 RTL assertion in a FIFO or on the port monitor's check of the outputs while
 ``rst_n`` is low. The testbench before these cases fails there too, as a
-build on sign-off's unmutated netlist showed for both starts.
+build on sign-off's unmutated netlist showed for both starts. The cause, the testbench's
+power-on stimulus, was traced and fixed afterwards (record Random start states
+of the top-level testbench).
 
 .. list-table:: Run lengths in cycles
    :header-rows: 1

@@ -485,7 +485,15 @@ module wcj_tb;
     $display("PROGRESS %s: ports open on clock edge %0d after rst_n rose", test_name, closed_cycles);
   endtask
 
+  // Power on with both resets low. They start high for 1 ps so that they fall:
+  // a simulator runs an asynchronous clear only on the reset's edge, where
+  // silicon clears while the reset is low, so without the edge the reset
+  // synchroniser and the TAP would keep their random start until the first
+  // clock edge.
   task automatic power_on();
+    rst_n = 1;
+    trst_n = 1;
+    #0.001;
     rst_n = 0;
     trst_n = 0;
     tms = 1;
