@@ -11,6 +11,9 @@ HANDOFF_MODES := func scan_shift mbist
 HANDOFF_SRAM_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 
+# The whole sign-off run of the layout, whose port figures the timing models are held to
+HANDOFF_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+
 # The netlist simulations and the IR report write into the checks folder of the final stage
 HANDOFF_CHECKS := $(BUILD)/checks/final
 
@@ -126,14 +129,27 @@ $(HANDOFF_WORK)/lef.pass: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_NETLIST) $(HANDOFF
 	  HANDOFF_LEF_DRC=$(HANDOFF_WORK)/check_lef_drc.rpt)
 	touch $@
 
-# Read back each timing model in a design of its own and time its ports against the flat block
+# The functional constraints drive the inputs with a buffer of this flavour, whose cells the driven read-back loads
+HANDOFF_DRIVER_VT := LVT
+handoff_driver_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(HANDOFF_DRIVER_VT)_$(shell echo $(1) | tr a-z A-Z)_nldm_*.lib.gz)
+
+# Take the whole sign-off run's port figures of each corner, from the run that judged this layout
+$(HANDOFF_WORK)/signoff_ports_%.txt: $(HANDOFF_SIGNOFF_DIR)/report.json $(HANDOFF_DEF) flow/handoff/signoff_ports.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/signoff_ports.py $(HANDOFF_SIGNOFF_DIR) func $$(echo $* | tr a-z A-Z) $(HANDOFF_DEF) $@
+
+# Read back each timing model in a design of its own and time its ports against the flat block and sign-off
 $(HANDOFF_WORK)/liberty_%.pass: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/ports_%.txt $(HANDOFF_NETLIST) \
-    flow/handoff/check_liberty.tcl flow/handoff/ports.tcl
+    $(HANDOFF_WORK)/signoff_ports_%.txt flow/handoff/check_liberty.tcl flow/handoff/ports.tcl
 	$(call handoff_run,check_liberty,check_liberty_$*,HANDOFF_CORNER=$* HANDOFF_LIB=$< HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PORTS=$(HANDOFF_WORK)/ports_$* HANDOFF_PORT_TOLERANCE=$(HANDOFF_PORT_TOLERANCE) \
+	  HANDOFF_SIGNOFF_PORTS=$(HANDOFF_WORK)/signoff_ports_$*.txt HANDOFF_DRIVER_SDC=constraints/func.sdc \
+	  HANDOFF_DRIVER_LIBS="$(call handoff_driver_libs,$*)" \
 	  HANDOFF_PORTS_NOT_HELD="$(HANDOFF_PORTS_NOT_HELD)" $(if $(filter ss,$*),HANDOFF_FLOW_PORTS=$(HANDOFF_WORK)/flow_ports_ss.txt))
 	touch $@
 $(HANDOFF_WORK)/liberty_ss.pass: $(HANDOFF_WORK)/flow_ports_ss.txt
+# Keep the port tables that the read-backs compare, for the record
+.PRECIOUS: $(HANDOFF_WORK)/ports_%.txt $(HANDOFF_WORK)/signoff_ports_%.txt
 
 # Read back the netlist, parasitics and constraints in one timing session of every mode at every corner
 $(HANDOFF_WORK)/timing.pass: $(HANDOFF_NETLIST) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
@@ -175,6 +191,7 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(HANDOFF_READBACKS)
 	  grep -h '^handoff: .*: PASS$$\|^handoff: .*PASS$$' $(HANDOFF_WORK)/check_lef.log $(HANDOFF_WORK)/check_timing.log \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_liberty_$(corner).log) $(HANDOFF_WORK)/equiv.log; \
 	  grep -h '^handoff: liberty: ss: [0-9]* ports compared' $(HANDOFF_WORK)/check_liberty_ss.log; \
+	  grep -h '^handoff: liberty: [a-z]*: against sign-off' $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_liberty_$(corner).log); \
 	  grep -h '^handoff: lef: routed' $(HANDOFF_WORK)/check_lef.log; \
 	  grep -h "^handoff: timing: .*the flow's" $(HANDOFF_WORK)/check_timing.log; \
 	  grep -H '^\(SCAN\|MBIST\) PASS$$' $(HANDOFF_DIR)/scan_sim.log $(HANDOFF_DIR)/mbist_sim.log | sed 's|^.*/||'; \

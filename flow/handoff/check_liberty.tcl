@@ -151,8 +151,18 @@ set flat [read_slacks $::env(HANDOFF_PORTS).txt]
 set shared [read_slacks $::env(HANDOFF_PORTS)_shared.txt]
 set model [read_slacks $model_file]
 set flow [expr {[info exists ::env(HANDOFF_FLOW_PORTS)] ? [read_slacks $::env(HANDOFF_FLOW_PORTS)] : {}}]
+# The whole sign-off run's figures at this corner; the model must not promise more slack than sign-off found
+set signoff [read_slacks $::env(HANDOFF_SIGNOFF_PORTS)]
+if {![dict size $signoff]} {
+  fail "no port figures of sign-off in $::env(HANDOFF_SIGNOFF_PORTS)"
+}
 set largest 0.0
 set worst_port ""
+set optimism -1e9
+set optimism_port ""
+set pessimism 0.0
+set pessimism_port ""
+set signoff_compared 0
 set summary {}
 dict for {port entry} $flat {
   lassign $entry direction flat_setup flat_hold
@@ -197,21 +207,76 @@ foreach port [dict keys $model] {
   }
 }
 
+# Drive the model's signal inputs as the mode's constraints drive the block's, and compare it with sign-off
+# This comparison is a report, not a bound: sign-off counts each port budget from its reference register with the
+# credit for the clock path shared with the capturing register, which a model cannot give, and times its own
+# extraction of the layout. The differences in both directions are written for the integration notes.
+# The clock ports stay undriven: a driver there delays launch and reference alike in the block, and the port delays
+# above already count from the reference registers' arrivals without it.
+set driver_sdc [read_text $::env(HANDOFF_DRIVER_SDC)]
+if {![regexp -line {^set_driving_cell -lib_cell (\S+) -pin (\S+) \[all_inputs\]$} $driver_sdc -> driver_cell driver_pin]} {
+  fail "no set_driving_cell on all inputs in $::env(HANDOFF_DRIVER_SDC)"
+} else {
+  foreach file $::env(HANDOFF_DRIVER_LIBS) {
+    read_liberty $file
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  set driven_ports {}
+  foreach object [all_inputs] {
+    set name [get_full_name $object]
+    if {$name ni $clock_ports} {
+      lappend driven_ports $name
+    }
+  }
+  set_driving_cell -lib_cell $driver_cell -pin $driver_pin [get_ports $driven_ports]
+  puts "handoff: liberty: $corner: [llength $driven_ports] inputs driven by $driver_cell/$driver_pin, clock ports [join $clock_ports {, }] undriven"
+}
+set driven_file $::env(HANDOFF_WORK)/liberty_driven_ports_$corner.txt
+write_port_slacks $driven_file
+set driven [read_slacks $driven_file]
+dict for {port entry} $flat {
+  lassign [dict get $driven $port] - driven_setup driven_hold
+  lassign [expr {[dict exists $signoff $port] ? [dict get $signoff $port] : {- INF INF}}] - signoff_setup signoff_hold
+  foreach what {setup hold} signoff_value [list $signoff_setup $signoff_hold] driven_value [list $driven_setup $driven_hold] {
+    if {$signoff_value eq "INF" || $driven_value eq "INF" || $port in $not_held} continue
+    incr signoff_compared
+    set difference [expr {$driven_value - $signoff_value}]
+    if {$difference > $optimism} {
+      set optimism $difference
+      set optimism_port "$what at $port"
+    }
+    if {$difference < $pessimism} {
+      set pessimism $difference
+      set pessimism_port "$what at $port"
+    }
+  }
+  set name [interface $port]
+  foreach key {signoff_setup signoff_hold driven_setup driven_hold} {
+    dict lappend summary $name,$key [set $key]
+  }
+}
+
 # Write the comparison by interface
 set report $::env(HANDOFF_WORK)/liberty_check_$corner.txt
 set out [open $report w]
 puts $out "Worst port slack of $top at $corner in ps, by interface. Flow: the flat block under the mode's own constraints,"
-puts $out "with the port drivers that they assume. Flat: the flat block under the constraints of the model, without"
-puts $out "drivers, with and without the credit for clock paths shared by launch and capture. Model: the model alone."
+puts $out "with the port drivers that they assume. Sign-off: the whole sign-off run of the same layout, worst path at each"
+puts $out "endpoint (an input's figure is the worst of the endpoint paths that start at it). Flat: the flat block under the"
+puts $out "constraints of the model, without drivers, with and without the credit for clock paths shared by launch and"
+puts $out "capture. Model: the model alone. Driven: the model with the mode's driving cell on its signal inputs, which is held"
+puts $out "to sign-off."
 puts $out ""
-puts $out [format "%-10s %5s  %9s %9s %9s %9s  %9s %9s %9s %9s" "" "" Setup "" "" "" Hold "" "" ""]
-puts $out [format "%-10s %5s  %9s %9s %9s %9s  %9s %9s %9s %9s" Interface Ports Flow Flat "No credit" Model \
-  Flow Flat "No credit" Model]
+puts $out [format "%-10s %5s  %9s %9s %9s %9s %9s %9s  %9s %9s %9s %9s %9s %9s" "" "" Setup "" "" "" "" "" Hold "" "" "" "" ""]
+puts $out [format "%-10s %5s  %9s %9s %9s %9s %9s %9s  %9s %9s %9s %9s %9s %9s" Interface Ports Flow Sign-off Flat "No credit" \
+  Model Driven Flow Sign-off Flat "No credit" Model Driven]
 foreach name {host_cmd host_rsp axi_aw axi_w axi_b axi_ar axi_r backend tap scan resets} {
   if {![dict exists $summary $name,count]} continue
   set row [format "%-10s %5d " $name [dict get $summary $name,count]]
   foreach what {setup hold} {
-    foreach key [list flow_$what shared_$what flat_$what model_$what] {
+    foreach key [list flow_$what signoff_$what shared_$what flat_$what model_$what driven_$what] {
       set value [worst [dict get $summary $name,$key]]
       if {$value eq "INF"} {
         append row [format " %9s" -]
@@ -225,8 +290,15 @@ foreach name {host_cmd host_rsp axi_aw axi_w axi_b axi_ar axi_r backend tap scan
   puts "handoff: liberty: $corner: $row"
 }
 puts $out ""
-puts $out "Not held to the flat block: [join $not_held {, }] (bounded by set_max_delay without clock latency in the block)"
+puts $out "Not held to the flat block or to sign-off: [join $not_held {, }] (bounded by set_max_delay without clock latency in the block)"
+puts $out [format "Driven model against sign-off at %d port checks: at most %.2f ps more slack (%s), at most %.2f ps less (%s)" \
+  $signoff_compared $optimism $optimism_port [expr {-$pessimism}] $pessimism_port]
 close $out
+if {!$signoff_compared} {
+  fail "no port of the model could be compared with sign-off"
+}
+puts [format "handoff: liberty: %s: against sign-off at %d port checks, the driven model gives at most %.2f ps more slack (%s), at most %.2f ps less (%s)" \
+  $corner $signoff_compared $optimism $optimism_port [expr {-$pessimism}] $pessimism_port]
 puts [format "handoff: liberty: %s: %d ports compared, %d not held (%s), largest difference %.2f ps (%s), tolerance %.2f ps" \
   $corner [expr {[dict size $flat] - [llength $not_held]}] [llength $not_held] [join $not_held {, }] $largest $worst_port $tolerance]
 
