@@ -499,8 +499,48 @@ slack than the flat block by that shared part, which the port table in
 without clock latency, which the model does not carry. Constrain them in the
 chip's own constraints.
 
+The read-back also compares each model with the whole sign-off run of the
+same layout, port by port. Sign-off lists the worst path at each endpoint, so
+an output's figure is that port's worst path, and an input's is the worst of
+the endpoint paths that start at it. With the functional constraints'
+driving cell on its signal inputs, the model gives, against sign-off:
+
+.. list-table:: Driven model against sign-off, ps (``make handoff`` after the whole sign-off of a clean clone of commit ``a10c2f9``, the closure layout)
+   :header-rows: 1
+
+   * - Corner
+     - Outputs, setup and hold
+     - Inputs, setup
+     - Inputs, hold
+   * - SS
+     - 13.2 to 57.9 less
+     - 60.7 less to 11.4 more
+     - 4.8 less to 13.4 more
+   * - TT
+     - 11.2 to 44.4 less
+     - 14.8 less to 8.0 more
+     - 3.0 less to 9.0 more
+   * - FF
+     - 10.2 to 35.8 less
+     - 15.1 less to 6.8 more
+     - 2.8 less to 6.6 more
+
+The outputs lose the credit for the clock path that launch and capture
+share. At the inputs the model gives more hold slack than sign-off at 533 to
+540 of the 544 or 545 inputs timed for hold, by up to 6.6 ps at FF
+(``host_cmd_data[96]``). When the chip is timed through the model, keep that
+margin on hold at the block's inputs, or time the chip flat with the block's
+netlist and SPEF. The cause of the input differences was not traced beyond
+this: with sign-off's parasitics in place of the router's, the flat block
+under the model's constraints shows the same spread, so they come from the
+constraints and the model, not from the extraction.
+
 The kit has one set of extraction rules, so the three SPEF files hold the
-same parasitics. Each was extracted in its corner's own session. Each mode's
+same parasitics. Each was extracted in its corner's own session, by the
+router, which gives 8% more net capacitance in total than sign-off's
+extraction of the same layout with the same rules (a median of 16% a net;
+record Parasitics of the flow against sign-off's). Timing on these files
+therefore reads less setup slack than sign-off: +55.2 against +74.7 ps at SS. Each mode's
 SDC is the project's constraints read on the routed block, with the slow and
 fast corners loaded as the flow times them, and written out with every
 object resolved. Port delays count from the clock arrival at the register
@@ -520,7 +560,7 @@ sign-off times scan_shift.
      - the die and ports of the layout, the pin edges and layers, the keep-out, the supply pins under every landing, and a route to every signal pin without a router violation or wiring fault
    * - Liberty
      - the timer, each corner in a design that holds only the block, with the flat block's port constraints and propagated clocks
-     - the flat block's setup and hold slack at every port and the same corner, within 1 ps, without the shared clock credit, and never above the slack with that credit
+     - the flat block's setup and hold slack at every port and the same corner, within 1 ps, without the shared clock credit, and never above the slack with that credit; compared, not held, with the whole sign-off run's figures at every port, with the inputs driven
    * - netlist, SPEF and SDC
      - the timer, with the netlist linked from Liberty alone, every mode at every corner
      - parasitics on every net with a load, and the final stage's own setup and hold slack of func and mbist at SS and FF, within 0.5 ps

@@ -1,9 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``wcj_top`` is the layout of commit ``a7128b3``, signed off by
-the whole sign-off run of a clean clone (*Whole sign-off at closure*). Its RTL
-is the one frozen at commit ``8e678e3``. The hand-off views are built by
+Release 1.0 of ``wcj_top`` is the commit that holds this version of the
+record. Its layout is the one of commit ``a7128b3``, rebuilt unchanged (the
+same DEF, SHA-256 ``6480b1b7471b...``), and its RTL is the one frozen at
+commit ``8e678e3``. A first cut, commit ``b3ee953``, was followed by a fix of
+the testbench's power-on and a comparison of the hand-off timing models with
+sign-off (section Second clean checkout), so the release moved to the commit
+that holds both; the whole sign-off run of a clean clone of commit
+``a10c2f9``, which differs from the release only in its records and
+documents, gave SIGNOFF PASS. The hand-off views are built by
 ``make handoff`` after ``make signoff`` and are not committed.
 
 Sign-off from a clean checkout
@@ -57,12 +63,77 @@ the platform's, not sign-off's (+74.7 ps and +8.1 ps). The TT model passed
 its port check as well. DRC and LVS were not run again on the copied GDS,
 which is the file that sign-off judged.
 
+Second clean checkout
+---------------------
+
+Four more runs were made from clean clones with empty build folders, at the
+start of the following work session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Differences from the README of its commit
+   * - whole sign-off, ``make signoff THREADS=4``
+     - ``f1943b4``
+     - SIGNOFF PASS, 28 checks passed, in 91 minutes with the flow; scan shift, MBIST, target check and IR report passed
+     - the lock not compared (N/A), because the clone lay outside the project's folder; every figure equal to the README's
+   * - CI, ``.ci/run`` with an empty ``HOME``
+     - ``f1943b4``
+     - 12 of 12 steps passed in 1,080 s on 8 threads, beside the sign-off run on 4
+     - the README gave no time for the twelve steps; it now gives this one
+   * - sign-off's function groups (design, bench, coverage, gatesim, mutants) with the fixed testbench
+     - ``a10c2f9``
+     - all five passed; the same four mutant survivors (4, 23, 94, 99)
+     - none
+   * - whole sign-off, ``make signoff THREADS=4``, clone beside the project
+     - ``a10c2f9``
+     - SIGNOFF PASS, 29 checks passed (lock included), in 86 minutes with the flow; scan shift, MBIST, target check and IR report passed
+     - none: every figure equal to the README's
+
+The flow rebuilt the same DEF in both clones. The lines of the last run:
+
+.. code-block:: text
+
+  figures: ... synth_cells=86619 die_area_um2=68095 core_area_um2=66961 cell_area_um2=16452 wire_length_um=1.1364e+06 power_mw=122.61 period_ns=0.9009 setup_slack_ns=0.074729 hold_slack_ns=0.008066 timed_endpoints=1.515e+05 exceptions=32 excepted_endpoints=234 max_delays_ns=10.901
+  SIGNOFF PASS wcj_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  scan-sim: PASS
+  mbist-sim: PASS
+  check-targets: met slvt_share, 8.58% SLVT (8868 of 103402 cells), at most 25%
+  check-targets: met starting_utilization, 61.65%, within 1 point below 62%
+  check-targets: met port_clock_skew, 4 clock and corner checks, 0 outside the window
+  ir-report: VDD 14.92 mV, 2.37% of the supply at 1.25 times the power, limit 3.0%, met
+  ir-report: VSS 17.40 mV, 2.76% of the supply at 1.25 times the power, limit 3.0%, met
+
+Two changes landed between the first cut and this run. The testbench now
+gives the resets a falling edge at power-on, which ended its stop at cycle 0
+from some random start states (record Random start states of the top-level
+testbench). The hand-off's model read-back now also compares each model with
+the whole sign-off run's worst path at every port. ``make handoff
+THREADS=8`` in the last clone wrote the 20 views in 2.4 minutes, and every
+read-back passed:
+
+.. code-block:: text
+
+  handoff: liberty: ss: against sign-off at 2859 port checks, the driven model gives at most 13.38 ps more slack (hold at host_cmd_data[96]), at most 60.71 ps less (setup at host_cmd_data[140])
+  handoff: liberty: tt: against sign-off at 2859 port checks, the driven model gives at most 9.04 ps more slack (hold at host_cmd_data[96]), at most 44.39 ps less (hold at be_data[52])
+  handoff: liberty: ff: against sign-off at 2860 port checks, the driven model gives at most 6.80 ps more slack (setup at axi_rdata[158]), at most 35.78 ps less (hold at be_data[52])
+  handoff: PASS, 20 views in build/handoff
+
+The models give more hold slack than sign-off at most inputs, by up to
+13.4 ps at SS and 6.6 ps at FF. This is listed as open, and the integration
+notes tell the chip team to keep that margin (section Hand-off views).
+
 Open
 ----
 
 Nothing stands in ``signoff/pending``. The items that the README lists as
 open are not sign-off misses: the placed count above the specification's
 80,000, the four mutant survivors that sign-off's own check counts, the
-SRAMs' black-box layout and typical-only timing, the testbench's stop at
-cycle 0 from two of seven random start states, and the flow's disagreement
-with sign-off on the hold of a tapped SRAM, which kept that change out.
+SRAMs' black-box layout and typical-only timing, the flow's disagreement
+with sign-off on the hold of a tapped SRAM, which kept that change out, and
+the timing models' extra hold slack at the inputs against sign-off. The
+testbench's stop at cycle 0 from some random start states, open at the first
+cut, was traced and fixed.

@@ -30,3 +30,5 @@ se2,uncommitted trial,16,sign-off slack and electrical,102438,88.0,0,-40.3,0,0,4
 route_chains_by_leaf,a7128b3,16,final,103402,46.5,0,8.4,0,0,42394,timing_margin.rst
 se3,a7128b3,16,sign-off slack electrical placement routing power,103402,74.7,0,8.1,0,0,42394,timing_margin.rst
 signoff_closure,a7128b3,16,sign-off,103402,74.7,0,8.1,0,0,42394,signoff_closure.rst
+signoff_clean_f1943b4,f1943b4,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
+signoff_clean_a10c2f9,a10c2f9,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
