@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``wcj_top`` is the commit that holds this version of the
-record. Its layout is the one of commit ``a7128b3``, rebuilt unchanged (the
+Release 1.0 of ``wcj_top`` is commit ``9d63da2``, the first to hold this
+version of the record. Its layout is the one of commit ``a7128b3``, rebuilt unchanged (the
 same DEF, SHA-256 ``6480b1b7471b...``), and its RTL is the one frozen at
 commit ``8e678e3``. A first cut, commit ``b3ee953``, was followed by a fix of
 the testbench's power-on and a comparison of the hand-off timing models with
