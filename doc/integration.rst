@@ -526,14 +526,21 @@ driving cell on its signal inputs, the model gives, against sign-off:
      - 2.8 less to 6.6 more
 
 The outputs lose the credit for the clock path that launch and capture
-share. At the inputs the model gives more hold slack than sign-off at 533 to
-540 of the 544 or 545 inputs timed for hold, by up to 6.6 ps at FF
-(``host_cmd_data[96]``). When the chip is timed through the model, keep that
-margin on hold at the block's inputs, or time the chip flat with the block's
-netlist and SPEF. The cause of the input differences was not traced beyond
-this: with sign-off's parasitics in place of the router's, the flat block
-under the model's constraints shows the same spread, so they come from the
-constraints and the model, not from the extraction.
+share. At the inputs the model gives more hold slack than sign-off at most
+ports, by up to 13.4 ps at SS and 6.6 ps at FF (``host_cmd_data[96]``). Two
+causes explain it (record Parasitics of the flow against sign-off's):
+
+- Sign-off's constraints drive the block's clock ports through a buffer
+  whose derated delay costs every port path 6.5 ps at SS and 2.5 ps at FF.
+  The models leave that driver out; in the chip, your own clock tree and
+  derates take its place.
+- The views rest on the router's extraction, whose larger capacitance gives
+  the input paths up to 7.1 ps more hold slack at SS, and 3.5 ps at FF, than
+  sign-off's extraction of the same layout.
+
+Keep 3.5 ps of hold margin at the block's inputs at FF (7.1 ps at SS) when
+the chip is timed through the models, or flat with the block's netlist and
+SPEF, which rest on the same extraction.
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. Each was extracted in its corner's own session, by the

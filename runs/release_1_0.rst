@@ -124,7 +124,11 @@ read-back passed:
 
 The models give more hold slack than sign-off at most inputs, by up to
 13.4 ps at SS and 6.6 ps at FF. This is listed as open, and the integration
-notes tell the chip team to keep that margin (section Hand-off views).
+notes tell the chip team to keep that margin (section Hand-off views). After
+the release it was split by cause (record Parasitics of the flow against
+sign-off's): sign-off's driver on the clock ports, which the models leave
+out by design, and the router's extraction, which alone gives up to 7.1 ps at
+SS and 3.5 ps at FF.
 
 Open
 ----
