@@ -122,6 +122,15 @@ read-back passed:
   handoff: liberty: ff: against sign-off at 2860 port checks, the driven model gives at most 6.80 ps more slack (setup at axi_rdata[158]), at most 35.78 ps less (hold at be_data[52])
   handoff: PASS, 20 views in build/handoff
 
+The step that takes sign-off's port figures was seen to fail on three bad
+inputs, each run by hand: a report whose verdict was changed to FAIL, a file
+other than the DEF that sign-off judged, and a sign-off folder without the
+timing tables::
+
+  handoff: signoff ports: FAIL sign-off's verdict in .../report.json is FAIL, not that of a whole run that passed or left only listed misses
+  handoff: signoff ports: FAIL sign-off judged build/wcj_top/final/wcj_top.def, whose SHA-256 is not that of .../README.rst
+  handoff: signoff ports: FAIL sign-off timed no func at SS: .../timing/func/SS/sta.tsv is missing
+
 The models give more hold slack than sign-off at most inputs, by up to
 13.4 ps at SS and 6.6 ps at FF. This is listed as open, and the integration
 notes tell the chip team to keep that margin (section Hand-off views). After
