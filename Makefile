@@ -28,7 +28,7 @@ check-slack: final
 	tclsh flow/check_slack.tcl final $(BUILD)/$(TOP)/final/reports signoff/pending
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := function route gds check-slack check-floorplan check-targets scan-sim mbist-sim mbist-fault early xcheck equiv
+CI_STEPS := function route gds check-names check-slack check-floorplan check-targets scan-sim mbist-sim mbist-fault early xcheck equiv
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \

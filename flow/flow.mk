@@ -128,6 +128,13 @@ check-floorplan: $(FLOW_BUILD)/place/$(TOP).odb flow/check_floorplan.tcl
 	  $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_BUILD)/place/check.log 2>&1; status=$$?; \
 	  grep '^check:' $(FLOW_BUILD)/place/check.log; exit $$status
 
+# Keep the routed design's net names apart from its instance names, which a SPEF reader would confuse
+CHECK_NAMES_DEF ?= $(FLOW_BUILD)/final/$(TOP).def
+.PHONY: check-names
+check-names:
+	@test -f $(CHECK_NAMES_DEF) || { echo "check-names: no layout $(CHECK_NAMES_DEF)"; echo "check-names: FAIL"; exit 1; }
+	python3 flow/check_names.py $(CHECK_NAMES_DEF)
+
 # Constraints and taps of the placed design, ahead of routing
 .PHONY: early
 early: $(FLOW_BUILD)/place/$(TOP).odb sram-liberty
