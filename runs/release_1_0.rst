@@ -145,8 +145,10 @@ Open
 Nothing stands in ``signoff/pending``. The items that the README lists as
 open are not sign-off misses: the placed count above the specification's
 80,000, the four mutant survivors that sign-off's own check counts, the
-SRAMs' black-box layout and typical-only timing, the flow's disagreement
-with sign-off on the hold of a tapped SRAM, which kept that change out, and
-the timing models' extra hold slack at the inputs against sign-off. The
-testbench's stop at cycle 0 from some random start states, open at the first
-cut, was traced and fixed.
+SRAMs' black-box layout and typical-only timing, and the timing models'
+extra hold slack at the inputs against sign-off. The testbench's stop at
+cycle 0 from some random start states, open at the first cut, was traced and
+fixed. The flow's disagreement with sign-off on the hold of a tapped SRAM,
+also open at the first cut, was traced after the release to the trial's net
+names (record Setup margin and hold buffers after the clock tree, SRAM taps); the
+taps stay out for their smaller hold margin at FF.

@@ -303,9 +303,33 @@ failed hold at the slow corner in every mode::
 
 The macro ended on the root net (``clkbuf_0_clk``), 224 ps ahead of its
 read registers, far beyond the 110 ps limit, while the flow's final stage
-reported +17.0 ps of hold at the slow corner. Why the flow and sign-off
-disagree on this macro was not traced, and the taps stay out of the flow
-until it is.
+reported +17.0 ps of hold at the slow corner.
+
+Trace of the disagreement. The trial was rebuilt from its clock tree script
+and settings in a clean clone (the flow gave the same figures: +77.0 and
++48.4 ps, 102,438 cells, 3,366 hold buffers) and sign-off's slack group was
+run on it again. Sign-off's path shows the tap's output net with 0.62 fF, the
+input pin of the macro's buffer alone, where its own SPEF holds 34.8 fF for
+that net and the router's extraction 35.6 fF. Its timer logged ``STA-1652``
+(``pin u_gather.g_ring\[6\].u_gather.u_macro_clock_tap:36 not found``) on
+the 22 tap nets and no other net: the trial's script named each tap's output
+net like the tap instance itself, and a SPEF node ``NAME:INDEX`` is read as
+an instance's pin before a net's inner node, so the timer dropped the wire of
+every tap net. With the wire gone, each macro's clock arrived about 60 ps
+early in sign-off. The flow, which extracts in its own session, timed the
+wire. Rebuilt with the tap nets renamed (``_clock_tap_net``) and nothing else
+changed, the flow's figures stayed the same, no ``STA-1652`` was logged, and
+sign-off's slack group passed (run ``se2b``)::
+
+  figures: period_ns=0.9009 setup_slack_ns=0.087994 hold_slack_ns=0.003876
+
+The taps would thus gain 13.3 ps of setup at sign-off (+88.0 ps against
++74.7 ps) but leave 3.9 ps of hold at FF against 8.1 ps. They stay out of
+the flow: the block keeps the larger hold margin for the chip's flat timing,
+in which the block's inner hold can read a few ps worse than alone, and for
+the inputs' extraction margin that the integration notes ask for. ``make check-names`` now fails a layout in which any
+net takes an instance's name; it passed on the release layout and failed on
+the first trial layout with the 22 tap nets.
 
 Results
 -------
@@ -402,4 +426,5 @@ The skew at the adopted run's global route was not read. Each run is one
 placement, and no other seed was tried. A hold margin of 0 at the clock tree
 stage, a wire-aware order of the leaves in a chain, and a hold repair on
 extracted wires after the detailed route were considered and not run. The
-disagreement between the flow and sign-off on the tapped SRAM's hold is open.
+disagreement between the flow and sign-off on the tapped SRAM's hold was
+traced to the tap nets' names (section on the SRAM taps above).
