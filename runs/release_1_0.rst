@@ -139,6 +139,10 @@ sign-off's): sign-off's driver on the clock ports, which the models leave
 out by design, and the router's extraction, which alone gives up to 7.1 ps at
 SS and 3.5 ps at FF.
 
+After the release, CI gained the check that no net takes an instance's
+name, and ``.ci/run`` with an empty ``HOME`` passed all thirteen steps in a
+clean clone of commit ``a4cbf54`` in 976 s on 8 threads.
+
 Open
 ----
 
