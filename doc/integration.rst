@@ -547,7 +547,14 @@ same parasitics. Each was extracted in its corner's own session, by the
 router, which gives 8% more net capacitance in total than sign-off's
 extraction of the same layout with the same rules (a median of 16% a net;
 record Parasitics of the flow against sign-off's). Timing on these files
-therefore reads less setup slack than sign-off: +55.2 against +74.7 ps at SS. Each mode's
+in the router's timer therefore reads less setup slack than sign-off: +55.2
+against +74.7 ps at SS. The extraction gives 8.7 ps of that, and the rest
+comes from the router's timer, which adds a delay where several inputs of
+one cell sit on one net and switch together. Sign-off's timer does not model
+that. The netlist holds 18,542 such cells, which synthesis maps so. A timer
+that models it reads up to 36 ps less setup slack and up to 6.8 ps less hold
+slack at FF at some endpoints than one that does not, and the block meets
+both in either. Each mode's
 SDC is the project's constraints read on the routed block, with the slow and
 fast corners loaded as the flow times them, and written out with every
 object resolved. Port delays count from the clock arrival at the register

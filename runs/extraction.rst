@@ -51,7 +51,63 @@ Results
 The router's extraction gives 8% more capacitance in total and a median of
 16% more on each net. The flow's timing is therefore pessimistic in setup
 against sign-off: the extraction alone accounts for 8.7 ps of the 19.5 ps
-between the flow's setup figure and sign-off's. The rest was not traced.
+between the flow's setup figure and sign-off's. The rest comes from the two
+timers (section Timers).
+
+Timers
+------
+
+To split off the timer, the routed DEF of the same layout was timed at SS
+and at FF once in the router's timer and once in the open timer that
+sign-off runs (OpenROAD), each alone with one corner loaded, from the same
+DEF, the same Liberty files (the LVT and SLVT sets and the SRAM views), the
+functional constraints and sign-off's SPEF of that corner. The sessions were
+one-off scripts and are not kept. Each wrote its worst path of up to 3,000
+endpoints in each path group, and the two tables were differenced endpoint
+by endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Router's timer
+     - Sign-off's timer
+   * - Worst setup slack at SS
+     - +63.9 ps
+     - +74.7 ps (as sign-off's own run)
+   * - Worst hold slack at FF
+     - +8.06 ps
+     - +8.07 ps
+   * - Setup at SS, router less sign-off's timer, 2,937 endpoints
+     - minimum -36.4, median -0.2, maximum +2.7 ps
+     -
+   * - Hold at SS, same, 3,066 endpoints
+     - minimum -11.8, median 0.0, maximum +0.3 ps
+     -
+   * - Hold at FF, same, 3,070 endpoints
+     - minimum -6.8, median 0.0, maximum +0.5 ps
+     -
+
+Both timers give the worst setup path from ``u_window.state[3]`` to
+``u_window.above[2]``, with the same clock arrivals, the same reconvergence
+credit and the same setup time. Its data arrival differs by 10.8 ps, and
+9.3 ps of that lies in one stage, ``_144720_`` (OA332x1), whose inputs A1,
+B1 and C1 sit on one net. The delay calculation of the arc from A1 reads the
+same table value in both timers (46.8 ps), and the router's timer adds
+8.9 ps because several inputs of the cell switch together, which sign-off's
+timer does not model. With the 5% derate that gives 58.4 against 49.1 ps.
+The other 1.5 ps is spread over the path's other stages and was not traced
+stage by stage.
+
+The routed netlist holds 18,542 cells with two or more input pins on one
+net, as synthesis maps them (10,299 of them AO32x1 with A2 and A3 joined),
+counted from the routed DEF. Against sign-off's timer, the router's timer
+reads up to 36.4 ps less setup slack at some endpoints and at most 2.7 ps
+more, and at most 0.5 ps more hold slack. Only the worst path's difference
+was traced to its cells. With sign-off's
+parasitics, the block meets setup (+63.9 ps) and hold (+8.06 ps at FF) in
+the router's timer as well. The hand-off's timing models are written by the
+router's timer, so they include this delay.
 
 Ports: the timing models against sign-off
 -----------------------------------------
@@ -115,5 +171,4 @@ capture, which a model cannot give; the extraction moves the outputs by
 
 Not done: the split at TT, the comparison of total capacitance at TT and FF
 (the kit has one rules set, and both tools wrote the same parasitics for
-every corner), and a trace of the remaining 10.8 ps of the setup difference
-between the flow and sign-off.
+every corner), and the two timers compared in the mbist mode and at TT.
