@@ -103,3 +103,16 @@ passed every check but ``record``, whose setup figure (+46.2 ps) lay outside
 2% of the period from the one recorded at freeze. Its clone lay outside the
 project's folder, so the lock was not compared (N/A). Both were answered in
 this run (*Release 1.0*).
+
+Pictures
+--------
+
+The layout picture (``doc/layout.png``, in the README) and the placement
+density picture below were drawn by ``make layout-image density-image`` from
+the routed DEF of this layout. The density picture shades each 5.4 um bin by
+the cells' area over the free row area. The densest bins lie along the
+channels between the SRAM columns and west of the staging macros, around
+the keep-out. Global routing of this layout had no overflow.
+
+.. image:: ../doc/density.png
+   :width: 480
