@@ -48,4 +48,8 @@ ROUTED_DEF := $(BUILD)/$(TOP)/final/$(TOP).def
 .PHONY: signoff
 signoff: gds sram-liberty
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD)
-	$(MAKE) --no-print-directory scan-sim mbist-sim check-targets ir-report CHECK_DEF=$(ROUTED_DEF)
+	$(MAKE) --no-print-directory scan-sim mbist-sim check-targets ir-report xcheck CHECK_DEF=$(ROUTED_DEF)
+
+# Run the whole sign-off first where its report is missing, since the hand-off reads it
+$(BUILD)/signoff/$(TOP)/report.json:
+	$(MAKE) --no-print-directory signoff

@@ -422,8 +422,9 @@ Hand-off views
 one back with the tool that consumes it. Its working files and logs are kept
 in ``build/wcj_top/handoff/``. None of them is committed. The IR report is
 the one that ``make ir-report`` writes from sign-off's IR analysis of the
-final layout, so run sign-off, or at least its power and ir checks, on that
-layout before ``make handoff``.
+final layout, and the timing models are compared with sign-off's port
+figures, so ``make handoff`` runs the whole sign-off first where its report
+is missing.
 
 .. list-table::
    :header-rows: 1

@@ -178,7 +178,7 @@ $(HANDOFF_DIR)/mbist_access.txt: $(HANDOFF_DIR)/mbist_sim.log flow/handoff/mbist
 	cat $(HANDOFF_WORK)/mbist_access.log
 
 # Take the IR report of the final layout
-$(HANDOFF_DIR)/ir_report.txt: $(HANDOFF_ODB) flow/ir_report.tcl
+$(HANDOFF_DIR)/ir_report.txt: $(HANDOFF_ODB) $(HANDOFF_SIGNOFF_DIR)/report.json flow/ir_report.tcl
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory ir-report CHECK_DEF=$(HANDOFF_DEF)
 	cp $(HANDOFF_CHECKS)/ir_report.txt $@
