@@ -602,7 +602,9 @@ view at every corner, not scaled to SS or FF, and the constraints derate its
 delays by 10% (later on setup paths, earlier on hold paths). Every figure that
 rests on SRAM timing is therefore an estimate, and the table marks it. The
 power of the SRAMs is taken from the specification's figures, not from their
-Liberty, and the power and IR figures do not rest on their view.
+Liberty, so the power and IR figures do not rest on their timing view, but
+they are estimates as well, since no characterised SRAM power stands behind
+them.
 
 .. list-table:: Figures at closure
    :header-rows: 1
@@ -634,27 +636,27 @@ Liberty, and the power and IR figures do not rest on their view.
    * - workload power, SS
      - 122.6 mW
      - *Whole sign-off at closure*
-     - no
+     - yes, SRAM power
    * - block's IR drop at 1.25 times, VDD
      - 14.92 mV, 2.37%
      - *Whole sign-off at closure*
-     - no
+     - yes, SRAM power
    * - block's IR drop at 1.25 times, VSS
      - 17.40 mV, 2.76%
      - *Whole sign-off at closure*
-     - no
+     - yes, SRAM power
    * - left for the chip at 1.25 times, VDD
      - 3.98 mV, 0.63% (18.9 - 14.92 mV)
      - *Whole sign-off at closure*
-     - no
+     - yes, SRAM power
    * - left for the chip at 1.25 times, VSS
      - 1.50 mV, 0.24% (18.9 - 17.40 mV)
      - *Whole sign-off at closure*
-     - no
+     - yes, SRAM power
    * - mean current a bump at 1.25 times, VDD and VSS
      - 22 mA and 19 mA (153.3 mW at 0.63 V over 11 and 13 bumps)
      - *Whole sign-off at closure*
-     - no
+     - yes, SRAM power
    * - scan chains
      - 16 chains of 1,460 (chains 0 to 9) or 1,461 flops (10 to 15), 23,366 flops in all, 101 flops off the chains
      - scan stitch stage, scan shift simulation at closure

@@ -486,7 +486,7 @@ The core keeps a margin of 1.08 um (four rows) on each side, and the die grows
 in steps of 1.08 x 0.81 um, which keep it 4:3 and the core a whole number of
 rows (0.27 um) and sites (0.054 um).
 
-The outline was derived from the synthesis at RTL freeze (86,641 cells at a
+The outline was derived from the synthesis at RTL freeze (86,641 cells with the 22 SRAMs at a
 ``WINDOW_DEPTH`` of 16) and is now fixed. The floorplan stage takes it as the
 setting ``DIE_SIZE`` and reports the utilization that it gives, and the
 specification's limits hold the die area to at most 68,096 um2. The areas are
@@ -797,9 +797,9 @@ fill are not counted.
    * - Part
      - Cells
      - Source
-   * - after synthesis (23,467 registers)
-     - 86,641
-     - synthesis, *Routed layout at RTL freeze*
+   * - after synthesis (23,467 registers), without the 22 SRAMs
+     - 86,619
+     - synthesis (86,641 with the SRAMs), *Routed layout at RTL freeze*
    * - scan enable tree
      - 1,036
      - scan stitch stage
@@ -813,14 +813,15 @@ fill are not counted.
      - 7,989
      - *Routed layout at RTL freeze*
    * - timing and slew repair, less the cells that repair removed
-     - 9,614
+     - 9,636
      - the remainder
    * - placed and routed
      - 107,431
      - final stage, *Routed layout at RTL freeze*
 
-Placement and routing add 107,431 - 86,641 = 20,790 cells, 24% of the
-synthesized count, close to the 20,000 that the estimate allowed. The placed
+Placement and routing add 107,431 - 86,619 = 20,812 cells, 24% of the
+synthesized count (the counts of placed cells leave out the SRAMs, taps and
+fill), close to the 20,000 that the estimate allowed. The placed
 count stays above the 80,000 of the specification at every accepted depth,
 and that stands as an open item.
 
@@ -878,5 +879,6 @@ design has one level, so flat timing across a hierarchy does not apply.
      - about 80,000
      - placed run
 
-The results at RTL freeze are given in *Kutztown-WCJ*, section Status, and in
-*Whole sign-off at RTL freeze*.
+The results at RTL freeze are given in the record *Whole sign-off at RTL
+freeze*, and those at closure in *Kutztown-WCJ*, section Status, and in the
+record *Whole sign-off at closure*.

@@ -1,8 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``wcj_top`` is commit ``9d63da2``, the first to hold this
-version of the record. Its layout is the one of commit ``a7128b3``, rebuilt unchanged (the
+Release 1.0 of ``wcj_top`` is commit ``9d63da2``. Later commits add run
+records, documents, a check of the routed net names and make rules of the
+hand-off, and leave the RTL, the constraints and the flow's stages as they
+are, so the flow rebuilds the same layout from them (section Third clean
+checkout). The release's layout is the one of commit ``a7128b3``, rebuilt unchanged (the
 same DEF, SHA-256 ``6480b1b7471b...``), and its RTL is the one frozen at
 commit ``8e678e3``. A first cut, commit ``b3ee953``, was followed by a fix of
 the testbench's power-on and a comparison of the hand-off timing models with
@@ -66,8 +69,8 @@ which is the file that sign-off judged.
 Second clean checkout
 ---------------------
 
-Four more runs were made from clean clones with empty build folders, at the
-start of the following work session.
+Four more runs were made from clean clones with empty build folders after
+the first cut.
 
 .. list-table::
    :header-rows: 1

@@ -166,4 +166,5 @@ The whole sign-off (DRC, LVS, routing, power, drop) was not run. The SRAMs
 have no layout in the platform, so their cells are empty in the GDS. ASAP7's
 LEF has no antenna rules, so the antenna count of 0 checks nothing. The
 guides that the detailed route reads back differ in places from the routes
-built from them (GRT-1282), which matters only for antenna checks.
+built from them (a warning of the global router), which matters only for
+antenna checks.

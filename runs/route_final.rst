@@ -6,7 +6,7 @@ The whole flow ran from synthesis to the GDS on the frozen RTL (commit
 THREADS=8`` in 7 min 19 s. It is the layout that the whole sign-off run
 judged.
 
-Against the earlier routed run (``route_depth16.rst``, run 2), the RTL gained
+Against the earlier routed run (*Routed layout at depth 16*, run 2), the RTL gained
 a register stage on the BIST bus inside every SRAM wrapper and the count of
 queued commands in ``STATUS.idle``. The BIST register took the March
 controller's pattern flop off the die-wide net that had missed mbist setup by
@@ -24,8 +24,8 @@ traced further.
    * - Figure
      - Run 2 (``dc50033fd980``)
      - At freeze
-   * - Synthesized cells, registers
-     - 84,664, 22,957
+   * - Synthesized cells with the 22 SRAMs, registers
+     - not recorded
      - 86,641, 23,467
    * - Final cells without taps and fill
      - 109,916
@@ -57,5 +57,5 @@ traced further.
 
 The global route started with overflow and cleared it in its extra rounds
 (``Overflow: 7 tracks on 7 gcell edges`` before the last round). The figures
-are the flow's own, on extracted wires; sign-off's follow in
-``signoff_freeze.rst``.
+are the flow's own, on extracted wires; sign-off's follow in the record
+*Whole sign-off at RTL freeze*.

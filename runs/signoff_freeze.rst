@@ -2,7 +2,7 @@ Whole sign-off at RTL freeze
 ============================
 
 ``signoff run signoff/wcj_top.toml -j 6 --record`` ran on the routed layout
-of ``route_final.rst`` (RTL commit ``8e678e3``, flow commit ``d4a8886``),
+of the record *Routed layout at RTL freeze* (RTL commit ``8e678e3``, flow commit ``d4a8886``),
 every group, every mode (``func``, ``scan_shift``, ``mbist``) at SS, TT and
 FF. The block is one level, so its timing is flat timing. The verdict was
 SIGNOFF FAIL, with 26 checks passed and structure and electrical failed. Excerpts of the report:
@@ -80,7 +80,7 @@ miss stands in ``signoff/pending``. An ECO stage on the routed database that
 adds repeaters on the slow nets is the next step and has not been written.
 
 The run took 75 minutes on 6 cores. ``--record`` wrote its main figures to
-``runs/signoff.csv``. The hand-off IR report (``make ir-report``) scales this
+the table of sign-off runs in ``runs/``. The hand-off IR report (``make ir-report``) scales this
 run's drop by 1.25 and names the worst instances. Its VDD corner is the
 south-west, under the read assembly's data registers and the response skid
 buffer, next to the host response pins:

@@ -293,7 +293,7 @@ module wcj_tb;
              model.stat_runs);
   endfunction
 
-  // Host helpers
+  // Host stimulus tasks
 
   task automatic tick(int n);
     repeat (n) @(posedge clk);
