@@ -199,6 +199,7 @@ and with it the cycles of later refusals, destage reads, runs and retires.
 The specification leaves those cycles free. It bounds only the hold time of
 the oldest window entry, counted from its entry to the window, and the time
 for a scan of every bucket while the window has room, during which the window
-is ready in all but a few cycles of each insert. With the mutant every run of
-the seed-1 draw passes, and the run lengths move by at most 1.3% (the ``log``
-run takes 276,294 cycles against 272,668).
+is ready in all but a few cycles of each insert. With the mutant written
+into the RTL of commit ``18a076b`` by hand, every one of the eleven runs of
+``make bench`` passes, and the run lengths move by -17.1% (``throttle``,
+25,705 cycles against 31,019) to +2.4% (``disable``, 17,834 against 17,419).
