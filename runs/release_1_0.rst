@@ -144,7 +144,9 @@ SS and 3.5 ps at FF.
 
 After the release, CI gained the check that no net takes an instance's
 name, and ``.ci/run`` with an empty ``HOME`` passed all thirteen steps in a
-clean clone of commit ``a4cbf54`` in 976 s on 8 threads.
+clean clone of commit ``a4cbf54`` in 976 s on 8 threads. The lock check was
+not applicable there (N/A), since the clone lay outside the project's
+folder.
 
 Open
 ----

@@ -25,11 +25,15 @@ route_freeze,8e678e3,16,final,107431,9.1,0,6.2,0,0,42724,route_final.rst
 signoff_freeze,8e678e3,16,sign-off,107431,17.8,0,6.4,0,0,42724,signoff_freeze.rst
 route_scan_tree,d841877,16,final,105273,38.2,0,7.7,0,0,42593,scan_enable_tree.rst
 se1,d841877,16,sign-off slack and electrical,105273,46.2,0,8.0,0,0,42593,scan_enable_tree.rst
+cts_tap_at_driver,uncommitted trial,16,clock tree,103577,32.0,0,6.2,,,,timing_margin.rst
+route_sram_taps,uncommitted trial,16,final,105058,40.7,0,7.9,,,,timing_margin.rst
+route_sram_taps_chains,uncommitted trial,16,final,102673,34.0,0,8.5,,,,timing_margin.rst
 route_sram_taps_lead110,uncommitted trial,16,final,102438,48.4,0,3.0,0,0,42347,timing_margin.rst
 se2,uncommitted trial,16,sign-off slack and electrical,102438,88.0,0,-40.3,0,0,42347,timing_margin.rst
+se2b,uncommitted trial,16,sign-off slack,102438,88.0,0,3.9,,,,timing_margin.rst
 route_chains_by_leaf,a7128b3,16,final,103402,46.5,0,8.4,0,0,42394,timing_margin.rst
+signoff_clean_fc3fa1f,fc3fa1f,16,sign-off (FAIL on record),105273,46.2,0,8.0,0,0,42593,release_1_0.rst
 se3,a7128b3,16,sign-off slack electrical placement routing power,103402,74.7,0,8.1,0,0,42394,timing_margin.rst
 signoff_closure,a7128b3,16,sign-off,103402,74.7,0,8.1,0,0,42394,signoff_closure.rst
 signoff_clean_f1943b4,f1943b4,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
 signoff_clean_a10c2f9,a10c2f9,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
-se2b,uncommitted trial,16,sign-off slack,102438,88.0,0,3.9,,,,timing_margin.rst
