@@ -148,6 +148,39 @@ clean clone of commit ``a4cbf54`` in 976 s on 8 threads. The lock check was
 not applicable there (N/A), since the clone lay outside the project's
 folder.
 
+Third clean checkout
+--------------------
+
+A clone of commit ``098cdb0`` beside the project, with an empty build
+folder, ran ``make signoff THREADS=4`` in 88 minutes: 10 minutes of flow to
+the GDS, 76 of sign-off and one of the scripts after it. It rebuilt the same
+DEF (SHA-256 ``6480b1b7471b...``), and sign-off passed with the same
+figures:
+
+.. code-block:: text
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        15 of 15 items passed, 777 s
+  PASS  slack        63 of 63 items passed, 1744 s
+  PASS  electrical   19 of 19 items passed, 1738 s
+  PASS  drc          3 of 3 items passed, 4090 s
+  PASS  mutants      2 of 2 items passed, 4246 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS wcj_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: ... synth_cells=86619 die_area_um2=68095 cell_area_um2=16452 wire_length_um=1.1364e+06 power_mw=122.61 setup_slack_ns=0.074729 hold_slack_ns=0.008066
+  scan-sim: PASS
+  mbist-sim: PASS
+  check-targets: PASS
+  ir-report: VDD 14.92 mV, 2.37% of the supply at 1.25 times the power, limit 3.0%, met
+  ir-report: VSS 17.40 mV, 2.76% of the supply at 1.25 times the power, limit 3.0%, met
+
+The ``signoff`` target of that commit did not yet run the four-state check,
+so ``make xcheck`` ran after it in the same clone and passed
+(``xcheck: PASS``). From commit ``18a076b`` on, ``make signoff`` runs it.
+``make handoff THREADS=8`` then wrote the 20 views in under 3 minutes, and
+every read-back passed with the lines of the second clean checkout, to the
+hundredth of a ps. Every figure equals the README's.
+
 Open
 ----
 
