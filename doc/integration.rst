@@ -552,10 +552,10 @@ in the router's timer therefore reads less setup slack than sign-off: +55.2
 against +74.7 ps at SS. The extraction gives 8.7 ps of that, and the rest
 comes from the router's timer, which adds a delay where several inputs of
 one cell sit on one net and switch together. Sign-off's timer does not model
-that. The netlist holds 18,542 such cells, which synthesis maps so. A timer
-that models it reads up to 36 ps less setup slack and up to 6.8 ps less hold
-slack at FF at some endpoints than one that does not, and the block meets
-both in either. Each mode's
+that. The netlist holds 18,542 such cells, which synthesis maps so. With
+sign-off's parasitics, the router's timer reads up to 36 ps less setup slack
+and up to 6.8 ps less hold slack at FF than sign-off's at some endpoints, and
+the block meets both in either timer. Each mode's
 SDC is the project's constraints read on the routed block, with the slow and
 fast corners loaded as the flow times them, and written out with every
 object resolved. Port delays count from the clock arrival at the register
