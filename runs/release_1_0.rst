@@ -181,6 +181,22 @@ so ``make xcheck`` ran after it in the same clone and passed
 every read-back passed with the lines of the second clean checkout, to the
 hundredth of a ps. Every figure equals the README's.
 
+Sign-off was then run once more in the same clone with its release bars,
+under which an open item fails, into a folder of its own
+(``signoff run signoff/wcj_top.toml --release -j 4 --out
+build/signoff-release``). It passed in 78 minutes with the same figures:
+
+.. code-block:: text
+
+  PASS  drc          3 of 3 items passed, 4480 s
+  PASS  mutants      2 of 2 items passed, 4686 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... synth_cells=86619 die_area_um2=68095 ... power_mw=122.61 period_ns=0.9009 setup_slack_ns=0.074729 hold_slack_ns=0.008066
+  SIGNOFF PASS wcj_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its DRC deck ran on the same 143 of the die's 713 windows as the run
+without the bars. The other 570 windows were not checked in either run.
+
 Open
 ----
 

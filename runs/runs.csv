@@ -38,3 +38,4 @@ signoff_closure,a7128b3,16,sign-off,103402,74.7,0,8.1,0,0,42394,signoff_closure.
 signoff_clean_f1943b4,f1943b4,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
 signoff_clean_a10c2f9,a10c2f9,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
 signoff_clean_098cdb0,098cdb0,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
+signoff_release_098cdb0,098cdb0,16,sign-off --release,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
