@@ -197,6 +197,10 @@ build/signoff-release``). It passed in 78 minutes with the same figures:
 Its DRC deck ran on the same 143 of the die's 713 windows as the run
 without the bars. The other 570 windows were not checked in either run.
 
+Beside that run, ``.ci/run`` with an empty ``HOME`` passed all thirteen
+steps in a clean clone of commit ``3a70ef8`` in 1,051 s on 8 threads
+(``ci: 13 passed, 0 failed``).
+
 Open
 ----
 
