@@ -195,7 +195,13 @@ build/signoff-release``). It passed in 78 minutes with the same figures:
   SIGNOFF PASS wcj_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its DRC deck ran on the same 143 of the die's 713 windows as the run
-without the bars. The other 570 windows were not checked in either run.
+without the bars. To check more of the die, sign-off's DRC alone was run six
+more times in the same clone, each with another draw of windows and a folder
+of its own (``--only drc --seed N`` for N of 2 to 7, 21 to 23 minutes each
+on 4 cores). Every draw passed (``PASS drc 3 of 3 items passed``). Counted
+from the shapes of the window files, the seven draws together covered about
+360 of the 713 windows, so about half of the die was not checked by the
+deck. The router reports no violation over the whole die.
 
 Beside that run, ``.ci/run`` with an empty ``HOME`` passed all thirteen
 steps in a clean clone of commit ``3a70ef8`` in 1,051 s on 8 threads

@@ -39,3 +39,9 @@ signoff_clean_f1943b4,f1943b4,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_
 signoff_clean_a10c2f9,a10c2f9,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
 signoff_clean_098cdb0,098cdb0,16,sign-off,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
 signoff_release_098cdb0,098cdb0,16,sign-off --release,103402,74.7,0,8.1,0,0,42394,release_1_0.rst
+signoff_drc_seed2,098cdb0,16,sign-off drc --seed 2,103402,,,,,0,42394,release_1_0.rst
+signoff_drc_seed3,098cdb0,16,sign-off drc --seed 3,103402,,,,,0,42394,release_1_0.rst
+signoff_drc_seed4,098cdb0,16,sign-off drc --seed 4,103402,,,,,0,42394,release_1_0.rst
+signoff_drc_seed5,098cdb0,16,sign-off drc --seed 5,103402,,,,,0,42394,release_1_0.rst
+signoff_drc_seed6,098cdb0,16,sign-off drc --seed 6,103402,,,,,0,42394,release_1_0.rst
+signoff_drc_seed7,098cdb0,16,sign-off drc --seed 7,103402,,,,,0,42394,release_1_0.rst
