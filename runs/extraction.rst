@@ -61,7 +61,7 @@ To split off the timer, the routed DEF of the same layout was timed at SS
 and at FF once in the router's timer and once in the open timer that
 sign-off runs (OpenROAD), each alone with one corner loaded, from the same
 DEF, the same Liberty files (the LVT and SLVT sets and the SRAM views), the
-functional constraints and sign-off's SPEF of that corner. The sessions were
+functional constraints and sign-off's SPEF of that corner. The timing runs were
 one-off scripts and are not kept. Each wrote its worst path of up to 3,000
 endpoints in each path group, and the two tables were differenced endpoint
 by endpoint.
