@@ -77,9 +77,16 @@ later, with every bit equal to ``bist.pattern``, and a mismatch sets the
 sticky ``bist_fail``, which ``bist.clear`` clears. A wrapper whose macro is
 64 words deep ignores BIST accesses with ``bist.addr[7:6]`` not zero.
 
-The wrapper loads ``rdata`` in every cycle, without an enable. It relies on
-the macro holding ``rd_out`` from one read to the next, through writes and
-idle cycles, which the project's behavioural models of the macros do.
+The wrapper's registers load only when their macro is used, so that
+synthesis can gate their clocks. ``write`` and ``addr`` load for an access,
+``wdata`` for a write or any BIST access (a BIST read takes its pattern from
+that register), and ``rdata`` in the cycle after the macro has read, which a
+flop (``read_q``) marks. The enables take the functional and the BIST request
+together and leave out ``bist.sel``, which the modes hold constant. A load
+that no access follows is harmless, because the macro ignores its inputs
+while ``req`` is low. ``rdata`` therefore holds the word of the last read, as
+the macro holds ``rd_out`` from one read to the next through writes and idle
+cycles, which the project's behavioural models of the macros do.
 
 Test controller
 ---------------

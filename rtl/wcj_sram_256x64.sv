@@ -16,7 +16,10 @@ module wcj_sram_256x64
 
   localparam int WIDTH = 64;
 
+  logic access;
+  logic load_data;
   logic req_q;
+  logic read_q;
   logic write_q;
   logic [7:0] addr_q;
   logic [WIDTH-1:0] wdata_n_q;
@@ -42,12 +45,25 @@ module wcj_sram_256x64
     end
   end
 
+  // Load the address and write enable only for an access, and the write
+  // data only for a write or a BIST access, so that their clocks can be
+  // gated while the macro is idle. The enables leave out the BIST select,
+  // which the modes hold constant, and take both sources' requests, because
+  // a load that no access follows is harmless. A BIST read takes its pattern
+  // from the write data register.
+  assign access = req || bist_q.req;
+  assign load_data = req && write || bist_q.req;
+
   // Hold the write data inverted. The library's flip-flops have an inverted
   // output only, so this saves an inverter on every bit.
   always_ff @(posedge clk) begin
-    write_q <= bist.sel ? bist_q.write : write;
-    addr_q <= bist.sel ? bist_q.addr : addr;
-    wdata_n_q <= ~(bist.sel ? {WIDTH{bist_q.pattern}} : wdata);
+    if (access) begin
+      write_q <= bist.sel ? bist_q.write : write;
+      addr_q <= bist.sel ? bist_q.addr : addr;
+    end
+    if (load_data) begin
+      wdata_n_q <= ~(bist.sel ? {WIDTH{bist_q.pattern}} : wdata);
+    end
   end
 
   fakeram_256x64 u_macro (
@@ -59,10 +75,20 @@ module wcj_sram_256x64
     .rd_out(rd_out)
   );
 
-  // Register the read data in every cycle. The macro holds rd_out from one
-  // read to the next, so rdata holds too and needs no load enable.
+  // Register the read data in the cycle after each read. The macro holds
+  // rd_out from one read to the next, so rdata holds the same word.
   always_ff @(posedge clk) begin
-    rdata <= rd_out;
+    if (rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= req_q && !write_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= rd_out;
+    end
   end
 
   // Carry each BIST read along to its data. The write data register holds
