@@ -25,8 +25,12 @@ foreach macro $::env(SYNTH_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 
-# Keep out flops without a scan twin, scan flops, clock gates and the fractional drives
+# Keep out flops without a scan twin, scan flops and the fractional drives
 set_dont_use $::env(SYNTH_DONT_USE)
+
+# Gate the clocks of registers that share an enable, in groups of at least the flow's width, with the kit's gate
+# The gates take a constant test enable here; the scan swap drives it from the scan enable.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
 
 # Keep every register as written, in its own polarity
 set_register_policy keep
