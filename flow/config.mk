@@ -6,8 +6,13 @@ export MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
 export PLACE_SITE = asap7sc7p5t
 export FLOW_DONT_USE = DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-# Floorplan: the outline at RTL freeze, in um; left empty, the die is sized for CORE_UTILIZATION
-export DIE_SIZE = 301.32 225.99
+# Synthesis: the clock gate that it infers, and the fewest register bits behind one
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
+export CLOCK_GATE_BITS = 16
+
+# Floorplan: the outline of release 1.1, in um, sized from its synthesis as the stage does when it is left empty
+# (for CORE_UTILIZATION)
+export DIE_SIZE = 298.08 223.56
 export CORE_UTILIZATION = 62
 export CORE_MARGIN = 1.08
 export KEEPOUT_SIZE = 35
@@ -69,6 +74,7 @@ export SCAN_ENABLE_SLEW = 150
 # Placement
 export PLACE_DENSITY = 0.68
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_BUFFER_DIRECTIONS = inputs
 export CASE_PORTS = test_mode
 export PLACE_REPAIR_TIMING = 1
 export PLACE_SETUP_MARGIN = 0
@@ -84,14 +90,16 @@ export IR_MACRO_MW = fakeram_256x128 4.0 fakeram_256x64 2.5 fakeram7_64x256 4.5
 export TIMING_CORNERS = slow fast
 export TIMING_MODES = func constraints/func.sdc mbist constraints/mbist.sdc
 export CTS_WIRE_LAYER = M5
-export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
+# Clock gates that drive their registers as leaves of the tree: the most registers, and their largest span in um
+export CTS_LEAF_GATE_SINKS = 32
+export CTS_LEAF_GATE_SPAN = 25
 export CTS_NDR = half
 export CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_SRAM_LEAD = 50
 export CTS_SRAM_LEAD_MAX = 140
-export CTS_SETUP_MARGIN = 10
+export CTS_SETUP_MARGIN = 45
 export CTS_HOLD_MARGIN = 5
 
 # Skew window of the port registers around the mean clock arrival: a share of the period, or a least value in ps
@@ -100,8 +108,8 @@ export PORT_SKEW_PS = 30
 
 # Global route, and repair on its wires
 export ROUTE_ADJUSTMENT =
-export ROUTE_SETUP_MARGIN = 5
-export ROUTE_HOLD_MARGIN = 5
+export ROUTE_SETUP_MARGIN = 45
+export ROUTE_HOLD_MARGIN = 8
 export ANTENNA_MARGIN = 10
 
 # Detailed route
@@ -114,7 +122,7 @@ export ECO_SLEW = 300
 export ECO_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export ECO_BUFFER = BUFx8_ASAP7_75t_L
-export ECO_ROUNDS = 4
+export ECO_ROUNDS = 6
 
 # Fill
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -8,6 +8,30 @@ file mkdir $reports
 # Price clock wires as M5, where the tree's trunks run
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+# Place each clock gate at the centre of the registers that it clocks, so that its branch of the tree stays short
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {!$count} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  incr moved
+}
+detailed_placement
+puts "cts: $moved clock gates placed at the centre of their registers"
+
 # Take the SRAM clock pins off their nets, so that the tree is built for the registers alone
 # The tree builder would otherwise put the macros on a tree of their own, well ahead of their registers.
 set sram_clocks {}
@@ -23,7 +47,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock nets"
 
 # Build the trees of clk, from its pin on the south edge, and of tck
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -no_inverters \
+# The tree builder picks each root's buffer itself. A root buffer named here would also stand behind every clock gate,
+# which roots a branch of its own.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -no_inverters \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -94,11 +120,38 @@ foreach iterm $sram_clocks {
     if {[$term isInputSignal]} { set buffer_input $term }
   }
 
-  # Try each net from the earliest input register's leaf up to the root, and keep the one with the fewest registers outside
+  # List the nets from the earliest input register's leaf up to the root, through the clock input of each driver
+  set path {}
   set net [[sta::sta_to_db_pin $first] getNet]
-  set level 0
-  set best ""
   while {$net ne ""} {
+    lappend path $net
+    set parent ""
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set driver [$term getInst]
+      set clock_input [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : ""}]
+      foreach input [$driver getITerms] {
+        if {$clock_input ne "" && $input ne $clock_input} continue
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
+      }
+    }
+    set net $parent
+  }
+
+  # Keep to the nets above the last clock gate, since a macro behind a gate would stop with the gate's registers
+  set first_free 0
+  for {set index 0} {$index < [llength $path] - 1} {incr index} {
+    foreach term [[lindex $path $index] getITerms] {
+      if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+        set first_free [expr {$index + 1}]
+      }
+    }
+  }
+
+  # Try each of them, and keep the one with the fewest registers outside
+  set level $first_free
+  set best ""
+  foreach net [lrange $path $first_free end] {
     $buffer_input connect $net
     estimate_parasitics -placement
     set fast_arrival [rising_arrival [get_pins $clock_pin] fast]
@@ -114,17 +167,6 @@ foreach iterm $sram_clocks {
       set best [list $net $level $outside $fast_arrival $slow_arrival]
     }
     $buffer_input disconnect
-
-    # Step up to the net that drives this one's driver
-    set parent ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        foreach input [[$term getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
-        }
-      }
-    }
-    set net $parent
     incr level
   }
   lassign $best net level outside fast_arrival slow_arrival
@@ -255,7 +297,7 @@ report_worst_slack -min -digits 1 >> $reports/setup_before_repair.txt
 # Repair timing, then hold, in every mode at both corners
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 
 # Legalize
 detailed_placement

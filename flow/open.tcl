@@ -42,6 +42,13 @@ if {$::env(FLOW_IN) ne ""} {
   link_design $top
 }
 
+# Take the router's own settings, where the tools give any, and the options that they add to hold repair on the
+# global route
+set ::route_hold_options {}
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+  source $::env(FLOW_ROUTER_SETTINGS)
+}
+
 # Read the constraints: the flow's SDC, or each mode that a stage names as pairs of a name and an SDC
 # The first mode takes the scenes of the corners; each further mode gets a scene of its own at every corner.
 proc read_constraints {} {

@@ -56,6 +56,36 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan_swap: $swapped flops swapped, [llength $kept] left out of the chains"
+
+# Drive the test enable of every clock gate that synthesis inferred from the scan enable
+# Synthesis ties it low. Shift must clock every flop, so each gate opens with the scan enable, as the RTL's gates do.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && [$net getName] eq [$enable getName]} continue
+  if {$net ne "NULL"} {
+    lappend ties $net
+  }
+  $test_enable disconnect
+  $test_enable connect $enable
+  incr opened
+}
+
+# Remove the tie cells that are left without a load
+set removed 0
+foreach net [lsort -unique $ties] {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "scan_swap: $opened clock gates take the scan enable as their test enable, $removed tie cells removed"
 foreach line [lsort $kept] {
   puts "scan_swap: left out $line"
 }

@@ -1,6 +1,25 @@
 include = ["signoff/wcj_top.limits.toml", "signoff/wcj_top.power.toml"]
 design = "design.json"
 
+# Targets of release 1.1: workload power with the SRAMs at their stated power, setup at the slow corner in the
+# functional and MBIST modes (5% of the period), and hold in every mode and corner (the margin that the chip's flat
+# timing can take from the block)
+[[goal]]
+figure = "power_mw"
+max = 111.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.045
+
+[[goal]]
+figure = "setup_slack_mbist_SS_ns"
+min = 0.045
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # Build folder of the flow; -D build=build/NAME points sign-off at another one
 [vars]
 build = "build"
