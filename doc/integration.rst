@@ -4,15 +4,37 @@ Kutztown-WCJ integration notes
 ``wcj_top`` is the write-coalescing journal of one storage tile, and the DPU
 holds one in each of its eight tiles. You receive it as a hardened block in
 ASAP7, clocked at 1.11 GHz, with its own power bumps and a keep-out for the
-tile's process and temperature monitor. The outline is fixed at 301.32 x
-225.99 um (*Kutztown-WCJ plan*, section Outline). Ports, packets, registers
-and the behaviour of each reset are specified in *Kutztown-WCJ interface*.
-These notes say what the chip must provide around the block.
+tile's process and temperature monitor. Ports, packets, registers and the
+behaviour of each reset are specified in *Kutztown-WCJ interface*. These notes
+say what the chip must provide around the block.
 
-Each figure measured on the layout is given once, with the run that it comes
-from: the pin counts in the table of pins, and the rest in the table under
-Figures. At this revision they come from the whole sign-off at closure and
-the routed layout that it judged.
+Each figure measured on a layout is given once, with the run that it comes
+from. The figures under Figures come from the whole sign-off at closure of
+release 1.0 and the routed layout that it judged, on the outline of release
+1.0.
+
+Outline
+-------
+
+The outline changed from 301.32 x 225.99 um in release 1.0 to 298.08 x
+223.56 um in release 1.1, because the die was sized again from the smaller
+synthesis of release 1.1. A floorplan of the chip made for release 1.0 must
+therefore be redone with the LEF of release 1.1. The keep-out, the pin
+regions and the bump sites below all moved with the outline.
+
+.. list-table:: Outline of release 1.1 (*Kutztown-WCJ plan*, section Outline)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 298.08 x 223.56 um, 66,639 um2
+   * - core, 1.08 um inside each die edge
+     - 295.92 x 221.40 um
+   * - monitor keep-out, 35 x 35 um
+     - x = 81.86 to 116.86 um, y = 94.28 to 129.28 um
+   * - bumps feeding the block
+     - 11 VDD, 13 VSS
 
 Placement and pins
 ------------------
@@ -22,108 +44,65 @@ queue engine to the west, the NoC to the north, the backend to the east, and
 clock, reset and test to the south. The block uses M1 to M7 for its signals
 and M8 and M9 for its power straps, and no chip wire may cross it.
 
-Each interface has its own stretch of its edge. Pins on the north and south
-edges alternate between M5 and M7, and pins on the west and east edges between
-M4 and M6. Each pin is a minimum-width shape at the die edge, and the LEF
-gives every position. The table counts the pins of the routed layout at RTL
-freeze (*Routed layout at RTL freeze*). Spans are pin centres, measured from
-the block's lower-left corner.
+Each interface has its own region of its edge, set by rule from the outline.
+Within its region each pin is placed near the logic that it serves, so the
+pins of an interface take only part of the region. Pins on the north and
+south edges alternate between M5 and M7, and pins on the west and east edges
+between M4 and M6. Each pin is a minimum-width shape at the die edge, at
+least 0.192 um from the next pin on its layer and at least 5 um from a
+corner. The hand-off LEF gives the exact position and layer of every pin, and
+``make handoff`` rebuilds it from the routed block. The regions below are
+measured from the block's lower-left corner on the outline of release 1.1.
 
-.. list-table:: Signal pins by edge and layer, routed layout at RTL freeze
+.. list-table:: Signal pin regions by edge, release 1.1
    :header-rows: 1
 
    * - Edge
      - Interface
-     - Span (um)
-     - M4
-     - M5
-     - M6
-     - M7
+     - Region (um)
      - Pins
    * - north
      - AXI4 write (AW, W, B)
-     - x 43.8 to 127.6
-     -
-     - 161
-     -
-     - 152
+     - x 0 to 149.04, the west half
      - 313
    * - north
      - AXI4 read (AR, R)
-     - x 150.8 to 207.8
-     -
-     - 158
-     -
-     - 155
+     - x 149.04 to 298.08, the east half
      - 313
    * - west
      - host command stream
-     - y 133.1 to 220.9
-     - 126
-     -
-     - 133
-     -
+     - y 111.78 to 223.56, the upper half
      - 259
    * - west
      - host response stream
-     - y 5.1 to 69.9
-     - 133
-     -
-     - 126
-     -
+     - y 0 to 111.78, the lower half
      - 259
    * - east
      - backend stream
-     - y 24.7 to 168.3
-     - 133
-     -
-     - 126
-     -
+     - y 0 to 223.56, the whole edge
      - 259
    * - south
-     - ``clk`` (M5), ``rst_n`` (M7)
-     - x 145.8, 155.6
-     -
-     - 1
-     -
-     - 1
+     - ``clk``, ``rst_n``
+     - x 144.04 to 154.04, within 5 um of the centre
      - 2
    * - south
      - TAP (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``)
-     - x 175.2 to 175.6
-     -
-     - 2
-     -
-     - 3
+     - x 154.04 to 174.04
      - 5
    * - south
-     - ``test_mode`` (M5), ``scan_en`` (M7)
-     - x 125.8, 145.6
-     -
-     - 1
-     -
-     - 1
+     - ``test_mode``, ``scan_en``
+     - x 124.04 to 144.04
      - 2
    * - south
      - ``scan_in[k]`` and ``scan_out[k]``, side by side
-     - x 11.2 to 290.2, pair k near 18.83 (k + 0.5)
-     -
-     - 22
-     -
-     - 10
+     - within 2 um of x = 18.63 (k + 0.5)
      - 32
    * - all
      -
      -
-     - 392
-     - 345
-     - 385
-     - 322
      - 1,444
 
-By edge, that is 626 pins north (319 on M5, 307 on M7), 518 west (259 each
-on M4 and M6), 259 east (133 on M4, 126 on M6) and 41 south (26 on M5, 15 on
-M7).
+By edge, that is 626 pins north, 518 west, 259 east and 41 south.
 
 NoC adapter
 -----------
@@ -290,55 +269,58 @@ them at the bump landings, each 20 x 20 um, where every landing covers three
 or four straps of its own net. No other supply connection is needed.
 
 The bumps form a 50 um array of alternating VDD and VSS, anchored at the
-centre of the monitor keep-out, at (100.44, 113.0) um from the block's
-lower-left corner. Site (i, j) lies at x = 100.44 + 50i and y = 113.0 + 50j,
-and is VDD where i + j is even. The block uses every site whose landing lies
-wholly inside it, which gives 25 sites. The site at the keep-out's centre has
-VDD parity but feeds the monitor, not the block, so the block has 11 VDD and
-13 VSS bumps. Place each tile so that its sites fall on the chip's bump array
-with the same alternation, and give the chip's bump map one monitor bump in
-each tile.
+centre of the monitor keep-out, at (99.36, 111.78) um from the block's
+lower-left corner in release 1.1. Site (i, j) lies at x = 99.36 + 50i and
+y = 111.78 + 50j, and is VDD where i + j is even. The block uses every site
+whose landing lies wholly inside it, which gives 25 sites (i = -1 to 3,
+j = -2 to 2). The site at the keep-out's centre has VDD parity but feeds the
+monitor, not the block, so the block has 11 VDD and 13 VSS bumps. Place each
+tile so that its sites fall on the chip's bump array with the same
+alternation, and give the chip's bump map one monitor bump in each tile.
 
-.. list-table:: Bump map, landing centres in um from the block's lower-left corner
+.. list-table:: Bump map of release 1.1, landing centres in um from the block's lower-left corner
    :header-rows: 1
    :stub-columns: 1
 
    * - Row
-     - x = 50.44
-     - x = 100.44
-     - x = 150.44
-     - x = 200.44
-     - x = 250.44
-   * - y = 213.0
+     - x = 49.36
+     - x = 99.36
+     - x = 149.36
+     - x = 199.36
+     - x = 249.36
+   * - y = 211.78
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - y = 163.0
+   * - y = 161.78
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
-   * - y = 113.0
+   * - y = 111.78
      - VSS
      - monitor
      - VSS
      - VDD
      - VSS
-   * - y = 63.0
+   * - y = 61.78
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
-   * - y = 13.0
+   * - y = 11.78
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
+
+In release 1.0 every site lay 1.08 um further east and 1.215 um further
+north, so a bump map drawn for release 1.0 does not fit release 1.1.
 
 IR drop
 -------
@@ -357,13 +339,13 @@ Monitor keep-out
 ----------------
 
 The keep-out is 35 x 35 um, centred at one third of the block's width and half
-its height, at x = 82.94 to 117.94 um and y = 95.50 to 130.50 um. The block
-places no cells and no M1 to M5 wiring in it. Its central 20 x 20 um
-(x = 90.44 to 110.44 um, y = 103.0 to 123.0 um), which lies under the monitor's
-bump landing, is also free of M6 to M9, for the monitor's own supply from that
-bump. The block's M6 and M7 signals and its M6 to M9 straps may cross the rest
-of the keep-out. The block carries no signal of the monitor and reserves no
-tracks for one outside the keep-out.
+its height, at x = 81.86 to 116.86 um and y = 94.28 to 129.28 um in release
+1.1. The block places no cells and no M1 to M5 wiring in it. Its central
+20 x 20 um (x = 89.36 to 109.36 um, y = 101.78 to 121.78 um), which lies under the
+monitor's bump landing, is also free of M6 to M9, for the monitor's own supply
+from that bump. The block's M6 and M7 signals and its M6 to M9 straps may
+cross the rest of the keep-out. The block carries no signal of the monitor and
+reserves no tracks for one outside the keep-out.
 
 Scan
 ----

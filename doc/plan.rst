@@ -486,62 +486,69 @@ The core keeps a margin of 1.08 um (four rows) on each side, and the die grows
 in steps of 1.08 x 0.81 um, which keep it 4:3 and the core a whole number of
 rows (0.27 um) and sites (0.054 um).
 
-The outline was derived from the synthesis at RTL freeze (86,641 cells with the 22 SRAMs at a
-``WINDOW_DEPTH`` of 16) and is now fixed. The floorplan stage takes it as the
-setting ``DIE_SIZE`` and reports the utilization that it gives, and the
-specification's limits hold the die area to at most 68,096 um2. The areas are
-those that the floorplan stage summed in the routed run at RTL freeze
-(*Routed layout at RTL freeze*), with the method of *Die size and power grid*.
+The outline of release 1.1 was derived from the synthesis of release 1.1
+(77,391 cells with the 22 SRAMs at a ``WINDOW_DEPTH`` of 16) and is now
+fixed. The floorplan stage takes it as the setting ``DIE_SIZE`` and reports
+the utilization that it gives. With ``DIE_SIZE`` left empty, the stage sizes
+the die itself by the steps below. The areas are those that the floorplan
+stage summed in the floorplan of release 1.1, with the method of *Die size
+and power grid*. Release 1.0 had an outline of 301.32 x 225.99 um (279 steps),
+sized the same way from its larger synthesis.
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outline of release 1.1
    :header-rows: 1
 
    * - Item
      - Value
      - Source
    * - standard cells after synthesis
-     - 13,235 um2
+     - 12,526 um2
      - floorplan stage
-   * - scan twins (23,455 flops, about 0.073 um2 each)
-     - 1,710 um2
+   * - scan twins (23,477 flops, about 0.073 um2 each)
+     - 1,711 um2
      - floorplan stage
    * - macros (22)
      - 25,584 um2
      - floorplan stage, section Memories
    * - sum
-     - 40,529 um2
+     - 39,821 um2
      -
-   * - core needed, 40,529 / 0.62 + 1,225
-     - 66,594 um2
+   * - core needed, 39,821 / 0.62 + 1,225
+     - 65,453 um2
      -
-   * - die, 279 steps of 1.08 x 0.81 um
-     - 301.32 x 225.99 um, 68,095.3 um2
+   * - die, 276 steps of 1.08 x 0.81 um
+     - 298.08 x 223.56 um, 66,638.8 um2
      - floorplan stage
-   * - core, (301.32 - 2.16) x (225.99 - 2.16)
-     - 66,961 um2
+   * - core, (298.08 - 2.16) x (223.56 - 2.16)
+     - 65,517 um2
      -
    * - core less keep-out
-     - 65,736 um2
-     -
-   * - starting utilization, 40,529 / 65,736
-     - 61.7%
+     - 64,292 um2
+     - floorplan stage
+   * - starting utilization, 39,821 / 64,292
+     - 61.9%
      - floorplan stage
    * - core bumps
      - 11 VDD, 13 VSS
      - section Bumps
 
-At 278 steps the core is 298.08 x 223.02 = 66,478 um2, short of the 66,594
-um2 needed, so 279 steps is the smallest die. The next step (302.40 x
-226.80 um, 61.2%) stays within a point of 62% but brings no more bumps inside
-the die, since another bump column needs a width of 315 um. The floorplan
-check in CI holds the starting utilization within a point below 62%.
+At 275 steps the core is 294.84 x 220.59 = 65,039 um2, short of the 65,453
+um2 needed, so 276 steps is the smallest die. The next two steps (299.16 x
+224.37 um at 61.5%, and 300.24 x 225.18 um at 61.0%) stay within a point of
+62% but bring no more bumps inside the die, since another bump column needs a
+width of 315 um. The floorplan check in CI holds the starting utilization
+within a point below 62%.
+
+The specification's limits hold the die area to at most 68,096 um2, the
+outline of release 1.0. That limit stays as a ceiling, and the die of release
+1.1 takes 298.08 x 223.56 = 66,639 um2 of it.
 
 Regions
 ~~~~~~~
 
 The monitor keep-out is 35 x 35 um, centred one third of the width in from the
-west edge and at half the height. On the die of 301.32 x 225.99 um it spans
-x = 82.94 to 117.94 um and y = 95.50 to 130.50 um. It takes no cells and no
+west edge and at half the height. On the die of 298.08 x 223.56 um it spans
+x = 81.86 to 116.86 um and y = 94.28 to 129.28 um. It takes no cells and no
 M1 to M5 wiring, and its central 20 x 20 um is also blocked on M6 to M9 for
 the monitor's own feed from its bump. The keep-out takes no halo, since it
 holds no cells.
@@ -575,19 +582,20 @@ holds no cells.
      - between the AXI4 read pins and the backend pins
 
 A row of four staging macros with two pin channels is 79 um wide. West of the
-keep-out there are 82.9 um, less the west strip, and east of it the staging row
-and the gather block (also 79 um) would take 158 of the 183 um and leave no
+keep-out there are 81.9 um, less the west strip, and east of it the staging row
+and the gather block (also 79 um) would take 158 of the 181 um and leave no
 room for the index and the window. The staging row therefore sits above the
 keep-out. It is 84 um tall and must clear the keep-out's top at H/2 + 17.5 um,
 so it fits while the following holds:
 
 * H/2 + 17.5 + 84 <= H, so H >= 203 um
-* on the 225.99 um die, 113.0 + 17.5 + 84 = 214.5 um, which leaves 11.5 um
+* on the 223.56 um die, 111.78 + 17.5 + 84 = 213.28 um, which leaves 10.28 um
 
 The floorplan switches at 205 um, which keeps at least 1 um for the core margin
 at the north edge, and below that height the staging SRAMs go as a two-by-two
-block west of the keep-out. On the frozen die the row sits flush with the north
-core edge, and its bottom edge lies 10.4 um above the keep-out's top.
+block west of the keep-out. On the die of release 1.1 the row sits flush with
+the north core edge (y = 138.48 to 222.48 um), and its bottom edge lies 9.20 um
+above the keep-out's top.
 
 The AXI4 write pins take the west half of the north edge, and over half of
 them lie above the staging row. The macros obstruct only M1 to M4, so these
@@ -612,27 +620,27 @@ Pins
    * - north
      - AXI4 write (west half), AXI4 read (east half)
      - 313 + 313 = 626
-     - 301.32
-     - 0.48, every tenth M5 track
+     - 298.08
+     - 0.476, just under ten M5 tracks
    * - west
      - host command (upper half), host response (lower half)
      - 259 + 259 = 518
-     - 225.99
-     - 0.44 in each half, every ninth M4 track
+     - 223.56
+     - 0.43 in each half, every ninth M4 track
    * - east
      - backend stream
      - 259
-     - 225.99
-     - 0.87
+     - 223.56
+     - 0.86
    * - south
      - ``clk``, ``rst_n`` (centre), TAP, scan
      - 2 + 5 + 34 = 41
-     - 301.32
+     - 298.08
      - 7.3
 
 Pins on the north and south edges use M5 and M7, and pins on the west and east
-edges use M4 and M6. The north edge is the densest. Its pitch is
-301.32 / 626 = 0.481 um, that is 0.481 / 0.048 = 10.0 M5 tracks.
+edges use M4 and M6. The north edge is the densest. On the die of release 1.1
+its pitch is 298.08 / 626 = 0.476 um, that is 0.476 / 0.048 = 9.9 M5 tracks.
 
 Power grid
 ----------
@@ -647,9 +655,10 @@ only sites whose 20 x 20 um landing lies wholly inside the die are used. The
 site over the keep-out (i = j = 0) feeds the monitor, so VDD loses its central
 bump.
 
-On the 301.32 x 225.99 um die, W/3 = 100.44 um and H/2 = 113.0 um. The
-landings fit for i = -1 to 3 (x = 50.44 to 250.44 um) and j = -2 to 2
-(y = 13.0 to 213.0 um), which gives 25 sites.
+On the 298.08 x 223.56 um die of release 1.1, W/3 = 99.36 um and
+H/2 = 111.78 um. The landings fit for i = -1 to 3 (x = 49.36 to 249.36 um)
+and j = -2 to 2 (y = 11.78 to 211.78 um), which gives 25 sites. The landings of
+rows j = -2 and 2 come within 1.78 um of the south and north edges.
 
 * VDD (i + j even): 2 in each of rows j = -2, 0 and 2 and 3 in each of rows
   j = -1 and 1, so 12, less the monitor's site, 11
@@ -788,10 +797,32 @@ flip-flop, since ASAP7's flip-flops have an inverted output only. No depth
 from 16 to 80 reaches 80,000, so the depth is 16, the nearest. The depth
 bounds how far back destage can merge, not the line rate.
 
-At RTL freeze the design at that depth counts as follows. Taps (12,289) and
-fill are not counted.
+Release 1.1 lets synthesis infer clock gates, in place of an enable
+multiplexer in front of each gated register, and loads the SRAM wrappers'
+registers only when their macro is used. Its synthesis counts as follows.
 
-.. list-table:: Cells at RTL freeze, ``WINDOW_DEPTH`` = 16
+.. list-table:: Synthesis of release 1.1, ``WINDOW_DEPTH`` = 16
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells, with the 22 SRAMs
+     - 77,391 (77,369 without them)
+   * - registers
+     - 23,489
+   * - inferred clock gates (ICGx3_ASAP7_75t_L)
+     - 902, for 13,511 register bits
+   * - clock gates instantiated in the RTL
+     - 16
+   * - area, with the SRAMs at their Liberty area of 25,050 um2
+     - 37,575.7 um2, of which 12,526 um2 standard cells
+
+That is 9,250 cells fewer than the synthesis at RTL freeze (86,641 with the
+SRAMs), and the outline of release 1.1 is sized from it (section Outline).
+No placed count of release 1.1 is given here. At RTL freeze the design of
+release 1.0 counted as follows, without taps (12,289) and fill.
+
+.. list-table:: Cells at RTL freeze, release 1.0, ``WINDOW_DEPTH`` = 16
    :header-rows: 1
 
    * - Part
@@ -819,11 +850,12 @@ fill are not counted.
      - 107,431
      - final stage, *Routed layout at RTL freeze*
 
-Placement and routing add 107,431 - 86,619 = 20,812 cells, 24% of the
-synthesized count (the counts of placed cells leave out the SRAMs, taps and
-fill), close to the 20,000 that the estimate allowed. The placed
-count stays above the 80,000 of the specification at every accepted depth,
-and that stands as an open item.
+At RTL freeze placement and routing added 107,431 - 86,619 = 20,812 cells,
+24% of the synthesized count (the counts of placed cells leave out the SRAMs,
+taps and fill), close to the 20,000 that the estimate allowed. At the same
+share the 77,369 cells of release 1.1 would place near 96,000 (an estimate).
+The placed count therefore stays above the 80,000 of the specification at
+every accepted depth, and that stands as an open item.
 
 Verification and sign-off
 -------------------------
@@ -870,7 +902,7 @@ design has one level, so flat timing across a hierarchy does not apply.
      - 62%
      - floorplan check in CI
    * - die area
-     - at most 68,096 um2, the outline at RTL freeze
+     - at most 68,096 um2, a ceiling from the outline of release 1.0 (the die of release 1.1 is 66,639 um2)
      - sign-off goal (``die_area_um2``)
    * - static IR drop
      - 2.4% at the workload's power (3% at 1.25 times), each rail
