@@ -44,10 +44,12 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off of the routed design, then the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, after a change that moves the figures.
 ROUTED_DEF := $(BUILD)/$(TOP)/final/$(TOP).def
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds sram-liberty
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD)
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-sim mbist-sim check-targets ir-report xcheck CHECK_DEF=$(ROUTED_DEF)
 
 # Run the whole sign-off first where its report is missing, since the hand-off reads it
