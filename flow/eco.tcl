@@ -16,14 +16,22 @@ proc slow_nets {file} {
   foreach line $lines {
     set line [string trim $line]
     if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line] || [regexp {^-+$} $line]} continue
-    if {![regexp {^(\S+)/([^/\s]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> inst_name term slew_limit slew]} {
+    if {[regexp {^(\S+)/([^/\s]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> inst_name term slew_limit slew]} {
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name in the design"
+      }
+      set net [[$inst findITerm $term] getNet]
+    } elseif {[regexp {^([^/\s]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> port slew_limit slew]} {
+      # An output port, which its flop drives without a port buffer
+      set bterm [$::block findBTerm $port]
+      if {$bterm eq "NULL"} {
+        error "eco: no port $port in the design"
+      }
+      set net [$bterm getNet]
+    } else {
       error "eco: line not understood in $file: $line"
     }
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name in the design"
-    }
-    set net [[$inst findITerm $term] getNet]
     if {![dict exists $nets $net] || [dict get $nets $net] < $slew} {
       dict set nets $net $slew
     }
@@ -67,6 +75,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         lappend loads $iterm
       }
     }
+
     if {$driver eq ""} {
       error "eco: net [$net getName] has no driving cell"
     }
@@ -80,6 +89,27 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
+
+    # Drive an output port's net from a repeater halfway between its flop and the pin, and keep the port on its net
+    set port [lindex [$net getBTerms] 0]
+    if {$port ne ""} {
+      set box [[lindex [$port getBPins] 0] getBBox]
+      set name "eco_${round}_buffer_$index"
+      set inst [odb::dbInst_create $block $repeater $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      $inst setLocation [expr {($driver_x + ([$box xMin] + [$box xMax]) / 2) / 2}] \
+        [expr {($driver_y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+      $inst setPlacementStatus PLACED
+      $driver disconnect
+      $driver connect $new_net
+      [$inst findITerm A] connect $new_net
+      [$inst findITerm Y] connect $net
+      lappend changed $inst
+      puts [format "eco: %s gets %s halfway from its driver to the port, %.0f ps" [$net getName] $name $worst]
+      incr index
+      continue
+    }
+
     set moved [lsort -real -decreasing -index 0 [lmap iterm $loads {
       lassign [$iterm getAvgXY] found x y
       list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm
