@@ -7,6 +7,9 @@ set slvt_limit 25.0
 set utilization_target 62.0
 set utilization_band 1.0
 
+# Target of release 1.1: placed cells without taps and fill
+set placed_cell_limit 92000
+
 # Read the figures of the layout
 set figures [dict create]
 set channel [open $figures_file]
@@ -62,6 +65,15 @@ if {[dict exists $figures slvt_share]} {
     [format "%.2f%% SLVT (%d of %d cells), at most %.0f%%" $share [dict get $figures slvt_cells] [dict get $figures cells] $slvt_limit]
 } else {
   unmeasured slvt_share "no cell count"
+}
+
+# Placed cells, without taps and fill
+if {[dict exists $figures cells]} {
+  set count [dict get $figures cells]
+  judge placed_cells [expr {$count <= $placed_cell_limit}] \
+    [format "%d cells without taps and fill, at most %d" $count $placed_cell_limit]
+} else {
+  unmeasured placed_cells "no cell count"
 }
 
 # Starting utilization, from the floorplan's sizing

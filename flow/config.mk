@@ -74,7 +74,6 @@ export SCAN_ENABLE_SLEW = 150
 # Placement
 export PLACE_DENSITY = 0.68
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
-export PORT_BUFFER_DIRECTIONS = inputs
 export CASE_PORTS = test_mode
 export PLACE_REPAIR_TIMING = 1
 export PLACE_SETUP_MARGIN = 0
@@ -92,9 +91,6 @@ export TIMING_MODES = func constraints/func.sdc mbist constraints/mbist.sdc
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
-# Clock gates that drive their registers as leaves of the tree: the most registers, and their largest span in um
-export CTS_LEAF_GATE_SINKS = 32
-export CTS_LEAF_GATE_SPAN = 25
 export CTS_NDR = half
 export CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_SRAM_LEAD = 50
@@ -109,7 +105,7 @@ export PORT_SKEW_PS = 30
 # Global route, and repair on its wires
 export ROUTE_ADJUSTMENT =
 export ROUTE_SETUP_MARGIN = 45
-export ROUTE_HOLD_MARGIN = 8
+export ROUTE_HOLD_MARGIN = 9
 export ANTENNA_MARGIN = 10
 
 # Detailed route
@@ -117,7 +113,7 @@ export ROUTE_END_ITERATION = 64
 export ROUTE_SEED = 0
 
 # ECO on the routed design: the slew target on extracted wires at the slow corner (ps), the buffer sizes that a
-# driver may step through, the buffer that it adds, and the rounds of repair and rerouting it may take
+# driver may step through, the buffer that it adds, the rounds of repair and rerouting it may take
 export ECO_SLEW = 300
 export ECO_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

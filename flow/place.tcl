@@ -7,9 +7,8 @@ file mkdir $reports
 # Place for timing and routes
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Buffer the input ports; those under case analysis need their buffer by hand
-# Each output leaves a flop placed at its pin, which drives the port's load without a buffer.
-buffer_ports {*}[lmap direction $::env(PORT_BUFFER_DIRECTIONS) { string cat - $direction }] -buffer_cell $::env(PORT_BUFFER)
+# Buffer the ports; those under case analysis need their buffer by hand
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
 foreach name $::env(CASE_PORTS) {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] > 1} {
