@@ -354,7 +354,11 @@ The block has 16 scan chains, stitched by location after the first global
 placement and then ordered leaf by leaf of the clock tree, with their ends in
 place, so that few shift paths cross between leaves. ``scan_en`` feeds a
 buffer tree built on the placement. Scan shift runs on ``clk`` at up to 100 MHz with ``scan_en`` high
-(active high). The block does not read ``test_mode``. The scan shift
+(active high). From release 1.1 about 13,500 flops sit behind 918 clock
+gates (902 inferred by synthesis, 16 in the RTL), and ``scan_en`` is the test
+enable of every gate, so every gate is open while ``scan_en`` is high and
+shift clocks every flop on the chains. During capture each gate follows its
+functional enable. The block does not read ``test_mode``. The scan shift
 constraints hold it high, as the tester does, but its value does not matter
 to the block. The TAP flops, the asynchronous-clear flops of the reset
 synchroniser and the handshake outputs, and the first stage of the MBIST run

@@ -447,8 +447,13 @@ The MBIST select leaves the test controller through an instantiated kit buffer
 (``u_test.u_mbist_sel_buf``), so that the modes can name its output pin after
 synthesis.
 
-``clk`` has one tree, rooted at its pin on the south edge. The SRAM clock pins
-hang on that tree at a point ahead of their wrappers' input registers.
+``clk`` has one tree, rooted at its pin on the south edge. From release 1.1
+the tree runs through 918 clock gates (``ICGx3`` inferred by synthesis for
+registers that share an enable, in groups of at least 16 bits, and the 16
+``ICGx1`` of the window in the RTL), each placed at the centre of its
+registers, and the tree builder balances the branches behind the gates
+against the rest. The SRAM clock pins hang on that tree, above every gate, at
+a point ahead of their wrappers' input registers.
 ``tck`` clocks only the TAP. The ``run`` bit of MBIST_CTRL enters the core
 through a two-flop synchroniser (``wcj_sync``), and ``busy`` and ``done`` of
 MBIST_STATUS enter the TCK domain the same way. The other status bits are

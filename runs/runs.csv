@@ -45,3 +45,14 @@ signoff_drc_seed4,098cdb0,16,sign-off drc --seed 4,103402,,,,,0,42394,release_1_
 signoff_drc_seed5,098cdb0,16,sign-off drc --seed 5,103402,,,,,0,42394,release_1_0.rst
 signoff_drc_seed6,098cdb0,16,sign-off drc --seed 6,103402,,,,,0,42394,release_1_0.rst
 signoff_drc_seed7,098cdb0,16,sign-off drc --seed 7,103402,,,,,0,42394,release_1_0.rst
+r11_trial_icgx1_root,b6ca47e,16,global route,96580,42.1,0,8.7,0,,42137,release_1_1.rst
+r11_trial_delay_cells,b6ca47e,16,global route,95066,28.2,0,8.9,0,,41991,release_1_1.rst
+r11_trial_delay_cells_missed_only,b6ca47e,16,global route,91345,13.7,0,8.0,0,,,release_1_1.rst
+r11_trial_no_root_missed_only,b6ca47e,16,global route,92821,35.2,0,8.0,0,,,release_1_1.rst
+r11_trial_no_root_missed_only,b6ca47e,16,sign-off slack and power,92826,30.0,,5.3,,,41644,release_1_1.rst
+r11_trial_place_no_resize,b6ca47e,16,global route,93157,5.1,0,8.1,0,,,release_1_1.rst
+r11_trial_no_cts_hold,b6ca47e,16,global route,93241,3.6,0,8.0,0,,,release_1_1.rst
+r11_trial_leaf_gates,b6ca47e,16,global route,91521,29.3,0,8.1,0,,,release_1_1.rst
+r11_trial_leaf_gates_setup45,b6ca47e,16,global route,91693,77.7,0,8.1,0,,,release_1_1.rst
+r11_clean_8e11061_leaf_gates,b6ca47e,16,sign-off (stopped),94090,61.0,,2.0,0,0,,release_1_1.rst
+r11_clean_821272d,b6ca47e,16,final,96334,59.0,0,-2.0,0,0,41903,release_1_1.rst
