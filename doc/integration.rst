@@ -9,9 +9,10 @@ behaviour of each reset are specified in *Kutztown-WCJ interface*. These notes
 say what the chip must provide around the block.
 
 Each figure measured on a layout is given once, with the run that it comes
-from. The figures under Figures come from the whole sign-off at closure of
-release 1.0 and the routed layout that it judged, on the outline of release
-1.0.
+from. The figures under Figures come from the whole sign-off of release 1.1
+and the routed layout that it judged. Release 1.1 is not signed off: one
+endpoint misses hold at the fast corner (record *Release 1.1*). The figures
+of release 1.0 are in the record *Release 1.0*.
 
 Outline
 -------
@@ -592,62 +593,48 @@ Liberty, so the power and IR figures do not rest on their timing view, but
 they are estimates as well, since no characterised SRAM power stands behind
 them.
 
-.. list-table:: Figures at closure
+.. list-table:: Figures of release 1.1 (whole sign-off of a clean clone of commit ``821272d``, and the target check and IR report after it)
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
      - Estimate
    * - setup WNS, SS, func and mbist
-     - +74.7 ps
-     - *Whole sign-off at closure*
+     - +63.5 ps
      - yes, SRAM timing
    * - hold WNS, FF
-     - +8.1 ps
-     - *Whole sign-off at closure*
+     - -4.1 ps at one endpoint in mbist and scan_shift, +1.8 ps in func (listed in the open items)
      - yes, SRAM timing
    * - port budgets, every mode
      - met
-     - *Whole sign-off at closure*
      - no
    * - ``clk`` insertion at the registers, SS, and register skew
-     - 364 to 391 ps, 27.3 ps
-     - *Whole sign-off at closure*, target check
+     - 389.6 to 468.7 ps, 79.1 ps
      - no
    * - port registers from the mean arrival, worst
-     - 9.7 ps (window 45 ps)
-     - *Whole sign-off at closure*, target check
+     - 30.6 ps (window 45 ps)
      - no
    * - workload power, SS
-     - 122.6 mW
-     - *Whole sign-off at closure*
+     - 107.7 mW
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VDD
-     - 14.92 mV, 2.37%
-     - *Whole sign-off at closure*
+     - 14.13 mV, 2.24%
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VSS
-     - 17.40 mV, 2.76%
-     - *Whole sign-off at closure*
+     - 13.19 mV, 2.09%
      - yes, SRAM power
    * - left for the chip at 1.25 times, VDD
-     - 3.98 mV, 0.63% (18.9 - 14.92 mV)
-     - *Whole sign-off at closure*
+     - 4.77 mV, 0.76% (18.9 - 14.13 mV)
      - yes, SRAM power
    * - left for the chip at 1.25 times, VSS
-     - 1.50 mV, 0.24% (18.9 - 17.40 mV)
-     - *Whole sign-off at closure*
+     - 5.71 mV, 0.91% (18.9 - 13.19 mV)
      - yes, SRAM power
    * - mean current a bump at 1.25 times, VDD and VSS
-     - 22 mA and 19 mA (153.3 mW at 0.63 V over 11 and 13 bumps)
-     - *Whole sign-off at closure*
+     - 19 mA and 16 mA (134.6 mW at 0.63 V over 11 and 13 bumps)
      - yes, SRAM power
    * - scan chains
-     - 16 chains of 1,460 (chains 0 to 9) or 1,461 flops (10 to 15), 23,366 flops in all, 101 flops off the chains
-     - scan stitch stage, scan shift simulation at closure
+     - 16 chains of 1,461 (chains 0 to 3) or 1,462 flops, 23,388 flops in all
      - no
    * - worst slew, SS
-     - 267.7 ps (limit 320 ps)
-     - *Whole sign-off at closure*
+     - 294.9 ps (limit 320 ps), at an SRAM clock buffer
      - no
