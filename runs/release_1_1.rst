@@ -41,7 +41,10 @@ of release 1.1's 92,000 cells seeing its first miss::
 ``make handoff`` then wrote the views. Its LEF read-back passed (1,444 pins,
 0 router violations), and its timing read-back failed at the fast corner,
 where the views read 0.9 ps of hold in func against the flow's 3.9 ps. The
-misses stand in ``signoff/pending``.
+misses stand in ``signoff/pending``. With them listed, the target check
+passed in the same clone (``check-targets: missed placed_cells, 96334 cells
+without taps and fill, at most 92000, listed in signoff/pending``), and so
+did the four-state check (``xcheck: PASS``).
 
 .. list-table:: Release 1.0 against release 1.1 (whole sign-off runs of clean clones of ``098cdb0`` and ``821272d``)
    :header-rows: 1
@@ -327,6 +330,5 @@ What was not checked
 - The placed count misses 92,000, and stands in ``signoff/pending``.
 - The hand-off timing read-back's 3 ps difference at the fast corner was not
   traced.
-- The four-state check (``make xcheck``) and CI were run after this record's
-  figures, and the README gives their results.
+- CI was run after this record's figures, and the README gives its result.
 - The enable paths into the gates were not listed separately.
