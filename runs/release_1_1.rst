@@ -330,5 +330,7 @@ What was not checked
 - The placed count misses 92,000, and stands in ``signoff/pending``.
 - The hand-off timing read-back's 3 ps difference at the fast corner was not
   traced.
-- CI was run after this record's figures, and the README gives its result.
+- CI of a clean clone of ``3e47c15`` with an empty ``HOME`` passed its
+  thirteen steps in 880 s (``slack: OPEN final hold worst slack -2.0 ps,
+  listed as final_hold_slack``).
 - The enable paths into the gates were not listed separately.
