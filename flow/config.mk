@@ -96,16 +96,19 @@ export CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_SRAM_LEAD = 50
 export CTS_SRAM_LEAD_MAX = 140
 export CTS_SETUP_MARGIN = 45
-export CTS_HOLD_MARGIN = 5
+export CTS_HOLD_MARGIN = 2
 
 # Skew window of the port registers around the mean clock arrival: a share of the period, or a least value in ps
 export PORT_SKEW_PCT = 5
 export PORT_SKEW_PS = 30
 
 # Global route, and repair on its wires
+# The hold margins after the tree and on the global route are small, because the hold ECO pads the ends that the
+# routed wires leave under its margin (from the same placement, 95,628 cells at margins of 2 and 3 ps against 96,489
+# at 5 and 9 ps, record Release 1.1, hold ECO).
 export ROUTE_ADJUSTMENT =
 export ROUTE_SETUP_MARGIN = 45
-export ROUTE_HOLD_MARGIN = 9
+export ROUTE_HOLD_MARGIN = 3
 export ANTENNA_MARGIN = 10
 
 # Detailed route
@@ -119,6 +122,14 @@ export ECO_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_
 	BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export ECO_BUFFER = BUFx8_ASAP7_75t_L
 export ECO_ROUNDS = 6
+
+# Hold ECO on the routed design: the margin to which it pads ends on the flow's extracted wires (ps), the setup margin
+# that the padding keeps (ps), and the rounds of padding and rerouting it may take
+# The margin is the release's hold target of 5 ps and the most that sign-off read worse than the flow's final stage at
+# an end near the target, 5.5 ps (record Release 1.1, hold ECO), rounded up.
+export HOLD_ECO_MARGIN = 11
+export HOLD_ECO_SETUP_MARGIN = 45
+export HOLD_ECO_ROUNDS = 2
 
 # Fill
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

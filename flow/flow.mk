@@ -24,9 +24,10 @@ cts_SETTINGS := TIMING_CORNERS TIMING_MODES CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_S
 groute_SETTINGS := TIMING_CORNERS TIMING_MODES SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ANTENNA_MARGIN
 droute_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITERATION ROUTE_SEED
 eco_SETTINGS := SCAN_ENABLE ECO_SLEW ECO_SIZES ECO_BUFFER ECO_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITERATION ROUTE_SEED
+hold_SETTINGS := TIMING_CORNERS TIMING_MODES HOLD_ECO_MARGIN HOLD_ECO_SETUP_MARGIN HOLD_ECO_ROUNDS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_END_ITERATION ROUTE_SEED
 final_SETTINGS := TIMING_CORNERS TIMING_MODES FILL_CELLS
 
-FLOW_STAGES := floorplan macros pins taps power scan_swap scan_stitch place scan_tree cts groute droute eco final
+FLOW_STAGES := floorplan macros pins taps power scan_swap scan_stitch place scan_tree cts groute droute eco hold final
 $(foreach stage,$(FLOW_STAGES),$(shell mkdir -p $(FLOW_BUILD)/$(stage); \
   echo '$(foreach name,$($(stage)_SETTINGS),$(name)=$($(name)))' > $(FLOW_BUILD)/$(stage)/settings.new; \
   cmp -s $(FLOW_BUILD)/$(stage)/settings.new $(FLOW_BUILD)/$(stage)/settings.txt && rm $(FLOW_BUILD)/$(stage)/settings.new \
@@ -58,7 +59,8 @@ $(eval $(call chain_stage,cts,scan_tree,flow/report_timing.tcl flow/scan_enable.
 $(eval $(call chain_stage,groute,cts,flow/report_timing.tcl flow/scan_enable.tcl $(FLOW_BUILD)/cts/clock_check.txt))
 $(eval $(call chain_stage,droute,groute))
 $(eval $(call chain_stage,eco,droute,flow/scan_enable.tcl))
-$(eval $(call chain_stage,final,eco,flow/report_timing.tcl))
+$(eval $(call chain_stage,hold,eco,flow/report_timing.tcl))
+$(eval $(call chain_stage,final,hold,flow/report_timing.tcl))
 
 # Every stage reads both modes at both corners
 # These were first given to the clock tree stage and the ones after it, and make handed them on to every stage that

@@ -6,8 +6,10 @@ set lib_dir $platform/lib/NLDM
 
 # Read each corner of every flavour in use, then the macros: the slow corner alone, or the corners a stage names
 # The macros have a typical view only, which serves at every corner under the constraints' derate.
+# Corners are named when there are several, or when modes are read, whose scenes take the corners' names.
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
-if {[llength $corners] > 1} {
+set named_corners [expr {[llength $corners] > 1 || [info exists ::env(FLOW_MODES)]}]
+if {$named_corners} {
   define_corners {*}$corners
 }
 set liberty_files {}
@@ -23,7 +25,7 @@ foreach corner $corners {
     dict lappend liberty_files $corner $lib_dir/$macro.lib
   }
   foreach file [dict get $liberty_files $corner] {
-    read_liberty {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $file
+    read_liberty {*}[expr {$named_corners ? [list -corner $corner] : {}}] $file
   }
 }
 
