@@ -104,12 +104,13 @@ $(HANDOFF_WORK)/func_model.sdc: $(FLOW_SDC)
 # Extract each corner and write its timing model, each in a session of its own
 # With several corners loaded, a model takes the slow corner's clock-to-output.
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/ports_%.txt: $(HANDOFF_ODB) $(HANDOFF_WORK)/func_model.sdc \
-    flow/handoff/corner.tcl flow/handoff/ports.tcl
+    flow/handoff/corner.tcl flow/handoff/ports.tcl $(FLOW_ROUTER_SETTINGS)
 	$(call handoff_run,corner,corner_$*,HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_LIB=$(HANDOFF_DIR)/$(TOP)_$*.lib HANDOFF_PORTS=$(HANDOFF_WORK)/ports_$*)
 
 # Write the constraints of each mode, resolved on the routed block at the corners that the flow times
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_ss.spef flow/handoff/sdc.tcl
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_ODB) $(HANDOFF_DIR)/$(TOP)_ss.spef flow/handoff/sdc.tcl \
+    $(FLOW_ROUTER_SETTINGS)
 	$(call handoff_run,sdc,sdc_$*,HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef \
 	  HANDOFF_SDC_CORNERS="$(TIMING_CORNERS)" HANDOFF_SDC_OUT=$@)
 
@@ -153,7 +154,8 @@ $(HANDOFF_WORK)/liberty_ss.pass: $(HANDOFF_WORK)/flow_ports_ss.txt
 
 # Read back the netlist, parasitics and constraints in one timing session of every mode at every corner
 $(HANDOFF_WORK)/timing.pass: $(HANDOFF_NETLIST) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_ODB) flow/handoff/check_timing.tcl
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_ODB) flow/handoff/check_timing.tcl \
+    $(FLOW_ROUTER_SETTINGS)
 	$(call handoff_run,check_timing,check_timing,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_REPORT=$(HANDOFF_WORK)/timing.txt HANDOFF_FLOW_CORNERS=$(HANDOFF_FLOW_CORNERS) \
 	  HANDOFF_FLOW_SCENES="$(HANDOFF_FLOW_SCENES)" HANDOFF_TIMING_TOLERANCE=$(HANDOFF_TIMING_TOLERANCE))

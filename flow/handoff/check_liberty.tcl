@@ -58,6 +58,13 @@ if {![link_design ${top}_check -no_black_boxes]} {
   puts "handoff: liberty: $corner: FAIL the model does not link in $wrapper"
   exit 1
 }
+
+# Take the router's own settings, as every stage of the flow does, so that the views are timed as the flow times them
+# Without them the timer takes the inputs of a gate that one net drives as switching together, which read 11.8 ps
+# less hold on one register path at FF than the flow and sign-off did (record Release 1.1, hand-off).
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+  source $::env(FLOW_ROUTER_SETTINGS)
+}
 puts "handoff: liberty: $corner: linked the model under the [llength $ports] port declarations of $::env(HANDOFF_NETLIST)"
 
 # Take the flat block's clocks, loads and exceptions at the ports, as written in its session

@@ -33,6 +33,13 @@ if {![link_design $top -no_black_boxes]} {
   puts "handoff: timing: FAIL $views/$top.v names a cell that no Liberty file holds"
   exit 1
 }
+
+# Take the router's own settings, as every stage of the flow does, so that the views are timed as the flow times them
+# Without them the timer takes the inputs of a gate that one net drives as switching together, which read 11.8 ps
+# less hold on one register path at FF than the flow and sign-off did (record Release 1.1, hand-off).
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+  source $::env(FLOW_ROUTER_SETTINGS)
+}
 puts "handoff: timing: linked [llength [get_cells *]] instances of $views/$top.v"
 
 # Read the parasitics of each corner, and the constraints of each mode

@@ -18,6 +18,13 @@ foreach file $::env(HANDOFF_SRAM_LIBS) {
   read_liberty $file
 }
 read_db $::env(HANDOFF_ODB)
+
+# Take the router's own settings, as every stage of the flow does, so that the views are timed as the flow times them
+# Without them the timer takes the inputs of a gate that one net drives as switching together, which read 11.8 ps
+# less hold on one register path at FF than the flow and sign-off did (record Release 1.1, hand-off).
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+  source $::env(FLOW_ROUTER_SETTINGS)
+}
 set block [ord::get_db_block]
 puts "handoff: $corner: read [llength [$block getInsts]] instances from $::env(HANDOFF_ODB)"
 

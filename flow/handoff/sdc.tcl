@@ -24,6 +24,13 @@ foreach corner $corners {
   }
 }
 read_db $::env(HANDOFF_ODB)
+
+# Take the router's own settings, as every stage of the flow does, so that the views are timed as the flow times them
+# Without them the timer takes the inputs of a gate that one net drives as switching together, which read 11.8 ps
+# less hold on one register path at FF than the flow and sign-off did (record Release 1.1, hand-off).
+if {[info exists ::env(FLOW_ROUTER_SETTINGS)] && $::env(FLOW_ROUTER_SETTINGS) ne ""} {
+  source $::env(FLOW_ROUTER_SETTINGS)
+}
 read_spef $::env(HANDOFF_SPEF)
 puts "handoff: $mode: read $::env(HANDOFF_ODB) and $::env(HANDOFF_SPEF) at the corners $corners"
 
