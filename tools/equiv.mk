@@ -1,7 +1,9 @@
 # Equivalence of the last netlist with the RTL
 
 EQUIV_DIR ?= $(BUILD)/$(TOP)/equiv
-EQUIV_THREADS ?= $(THREADS)
+# eqcheck's search depends on its thread count: on release 1.1's routed netlist it proved equivalence in 27 s on
+# 4 threads and found no register relation within 900 s on 8, so the count is pinned
+EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 900
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 EQUIV_HOLD := scan_en=0 test_mode=0
