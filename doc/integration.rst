@@ -10,9 +10,8 @@ say what the chip must provide around the block.
 
 Each figure measured on a layout is given once, with the run that it comes
 from. The figures under Figures come from the whole sign-off of release 1.1
-and the routed layout that it judged. Release 1.1 is not signed off: one
-endpoint misses hold at the fast corner (record *Release 1.1*). The figures
-of release 1.0 are in the record *Release 1.0*.
+and the routed layout that it judged, which passed (record *Release 1.1*).
+The figures of release 1.0 are in the record *Release 1.0*.
 
 Outline
 -------
@@ -593,41 +592,41 @@ Liberty, so the power and IR figures do not rest on their timing view, but
 they are estimates as well, since no characterised SRAM power stands behind
 them.
 
-.. list-table:: Figures of release 1.1 (whole sign-off of a clean clone of commit ``821272d``, and the target check and IR report after it)
+.. list-table:: Figures of release 1.1 (whole sign-off of a clean clone of commit ``cfc3dc4``, and the target check and IR report after it)
    :header-rows: 1
 
    * - Figure
      - Value
      - Estimate
    * - setup WNS, SS, func and mbist
-     - +63.5 ps
+     - +70.6 ps
      - yes, SRAM timing
    * - hold WNS, FF
-     - -4.1 ps at one endpoint in mbist and scan_shift, +1.8 ps in func (listed in the open items)
+     - +9.9 ps, every mode
      - yes, SRAM timing
    * - port budgets, every mode
      - met
      - no
    * - ``clk`` insertion at the registers, SS, and register skew
-     - 389.6 to 468.7 ps, 79.1 ps
+     - 392.3 to 466.4 ps, 74.1 ps
      - no
    * - port registers from the mean arrival, worst
-     - 30.6 ps (window 45 ps)
+     - 29.2 ps (window 45 ps)
      - no
    * - workload power, SS
      - 107.7 mW
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VDD
-     - 14.13 mV, 2.24%
+     - 14.12 mV, 2.24%
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VSS
-     - 13.19 mV, 2.09%
+     - 13.16 mV, 2.09%
      - yes, SRAM power
    * - left for the chip at 1.25 times, VDD
-     - 4.77 mV, 0.76% (18.9 - 14.13 mV)
+     - 4.78 mV, 0.76% (18.9 - 14.12 mV)
      - yes, SRAM power
    * - left for the chip at 1.25 times, VSS
-     - 5.71 mV, 0.91% (18.9 - 13.19 mV)
+     - 5.74 mV, 0.91% (18.9 - 13.16 mV)
      - yes, SRAM power
    * - mean current a bump at 1.25 times, VDD and VSS
      - 19 mA and 16 mA (134.6 mW at 0.63 V over 11 and 13 bumps)
@@ -636,5 +635,5 @@ them.
      - 16 chains of 1,461 (chains 0 to 3) or 1,462 flops, 23,388 flops in all
      - no
    * - worst slew, SS
-     - 294.9 ps (limit 320 ps), at an SRAM clock buffer
+     - 293.0 ps (limit 320 ps), at an SRAM clock buffer
      - no

@@ -11,42 +11,62 @@ follows the smaller cell area at the specification's 62% starting
 utilization. The trace that these changes start from is the record *Power and
 added cells of release 1.0*.
 
+Release 1.1 is commit ``cfc3dc4``: its clean clone gave SIGNOFF PASS. The
+commits after it change records, documents and the equivalence check's thread
+count (section Equivalence on 8 threads), not the design or the flow.
+
 Sign-off from a clean checkout
 ------------------------------
 
-A clean clone of commit ``821272d`` beside the project, with an empty build
+A clean clone of commit ``cfc3dc4`` beside the project, with an empty build
 folder, ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. The flow took
-about six minutes to the GDS and sign-off 47 minutes. Sign-off gave SIGNOFF
-FAIL, 26 checks passed, the lock compared::
+about six minutes to the GDS and sign-off about 58 minutes. Sign-off gave
+SIGNOFF PASS, the lock compared::
+
+  PASS  slack        63 of 63 items passed, 1300 s
+  PASS  goals        6 of 6 items passed, 0 s
+  figures: ... synth_cells=77369 die_area_um2=66639 core_area_um2=65517 cell_area_um2=15905 ... power_mw=107.66 period_ns=0.9009 setup_slack_ns=0.070615 hold_slack_ns=0.009887 ...
+  SIGNOFF PASS wcj_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold at FF is +9.9 ps in every mode (``u_gather.g_ring[0].u_gather.wdata_n_q[103]``,
+a scan input), +14.9 ps at TT and +16.6 ps at SS; setup at SS is +70.6 ps in
+func and mbist (``u_age_scan.cand[1]``). The record of sign-off's figures was
+renewed by that run and committed. After it, in the same clone, the scan
+shift simulation passed (16 chains of 1,461 and 1,462 flops), the MBIST
+simulation passed and found both planted faults, the hand-off IR report
+passed (VDD 2.24%, VSS 2.09% at 1.25 times the power), the four-state check
+passed, and the target check passed with the placed count missed and listed::
+
+  check-targets: met slvt_share, 7.19% SLVT (6875 of 95628 cells), at most 25%
+  check-targets: missed placed_cells, 95628 cells without taps and fill, at most 92000, listed in signoff/pending
+  check-targets: met starting_utilization, 61.94%, within 1 point below 62%
+  check-targets: met port_clock_skew, 4 clock and corner checks, 0 outside the window
+
+The flow gave the same figures as the trial from the same settings and the
+same scan tree database below (95,628 cells, +55.7 ps of setup and +11.0 ps
+of hold in the final stage), and the CI clones wrote the same routed DEF
+(the same checksum), so the build repeats.
+
+First clean checkout
+~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``821272d``, with the same synthesis, outline and
+tree but without the hold ECO and with hold margins of 5 and 9 ps after the
+tree and on the global route, gave SIGNOFF FAIL with 26 checks passed::
 
   FAIL  slack        61 of 63 items passed, 1067 s
           fail hold/scan_shift/FF: -0.004053 ns (at least 0), u_append.u_stage3.bist_q[6]$_DFF_P_/QN to u_append.u_stage3.addr_q[3]$_DFFE_PP_/D; 1 of 50509 endpoints miss, by 0.004053 ns in all
           fail hold/mbist/FF: -0.004053 ns (at least 0), u_append.u_stage3.bist_q[6]$_DFF_P_/QN to u_append.u_stage3.addr_q[3]$_DFFE_PP_/D; 1 of 50499 endpoints miss, by 0.004053 ns in all
   FAIL  goals        5 of 6 items passed, 0 s
           fail hold_slack_ns: -0.004053 (at least 0.005)
-  figures: ... synth_cells=77369 die_area_um2=66639 ... power_mw=107.71 ... setup_slack_ns=0.063516 hold_slack_ns=-0.004053 ...
-  SIGNOFF FAIL wcj_top (not signed off): 26 passed; failed: slack, goals
+  figures: ... power_mw=107.71 ... setup_slack_ns=0.063516 hold_slack_ns=-0.004053 ...
 
-The record of sign-off's figures was renewed by that run and committed. After
-it, in the same clone, the scan shift simulation passed (16 chains of 1,461
-and 1,462 flops), the MBIST simulation passed and found both planted faults,
-the hand-off IR report passed (VDD 2.24%, VSS 2.09% at 1.25 times the
-power), and the target check failed on the placed count alone, its new check
-of release 1.1's 92,000 cells seeing its first miss::
+Its func hold was +1.8 ps at FF, its placed count 96,334, and its power
+107.71 mW. Its ``make handoff`` read the timing views back 3 ps under the
+flow's hold at FF in func (0.9 against 3.9 ps); section Hand-off timing
+read-back gives the cause.
 
-  check-targets: met slvt_share, 7.29% SLVT (7026 of 96334 cells), at most 25%
-  check-targets: FAIL placed_cells, 96334 cells without taps and fill, at most 92000, not listed in signoff/pending
-  check-targets: met starting_utilization, 61.94%, within 1 point below 62%
-
-``make handoff`` then wrote the views. Its LEF read-back passed (1,444 pins,
-0 router violations), and its timing read-back failed at the fast corner,
-where the views read 0.9 ps of hold in func against the flow's 3.9 ps. The
-misses stand in ``signoff/pending``. With them listed, the target check
-passed in the same clone (``check-targets: missed placed_cells, 96334 cells
-without taps and fill, at most 92000, listed in signoff/pending``), and so
-did the four-state check (``xcheck: PASS``).
-
-.. list-table:: Release 1.0 against release 1.1 (whole sign-off runs of clean clones of ``098cdb0`` and ``821272d``)
+.. list-table:: Release 1.0 against release 1.1 (whole sign-off runs of clean clones of ``098cdb0`` and ``cfc3dc4``)
    :header-rows: 1
 
    * - Figure
@@ -57,7 +77,7 @@ did the four-state check (``xcheck: PASS``).
      - 77,369
    * - placed cells, without taps and fill
      - 103,402
-     - 96,334
+     - 95,628
    * - registers
      - 23,467
      - 23,489
@@ -69,10 +89,10 @@ did the four-state check (``xcheck: PASS``).
      - 2,084
    * - ``rebuffer*``
      - 8,277
-     - 6,970
+     - 6,841
    * - hold buffers
      - 4,200
-     - 7,260
+     - 6,659
    * - port buffers
      - 1,428
      - 1,428
@@ -90,25 +110,25 @@ did the four-state check (``xcheck: PASS``).
      - 0.75
    * - power of the rebuffers, hold and port buffers, mW
      - 3.79
-     - 2.75
+     - 2.69
    * - power of the block's cells, mW
      - 45.44
-     - 30.51
+     - 30.46
    * - workload power with the SRAMs, mW
      - 122.61
-     - 107.71
+     - 107.66
    * - setup, SS, func and mbist
      - +74.7 ps
-     - +63.5 ps
+     - +70.6 ps
    * - hold, FF
      - +8.1 ps
-     - -4.1 ps (one endpoint, mbist and scan_shift); +1.8 ps in func
+     - +9.9 ps, every mode (+16.6 ps at SS)
    * - ``clk`` insertion at the registers, SS (target check)
      - 364 to 391 ps
-     - 389.6 to 468.7 ps
+     - 392.3 to 466.4 ps
    * - register skew, SS and FF (target check)
      - 27.3 and 17.6 ps
-     - 79.1 and 60.7 ps
+     - 74.1 and 58.5 ps
    * - die, starting utilization
      - 301.32 x 225.99 um, 61.65%
      - 298.08 x 223.56 um, 61.94%
@@ -117,8 +137,9 @@ The power groups are sign-off's power instances regrouped by
 ``flow/trace/power_groups.py``. The registers' power fell by 12.8 mW, mostly
 the internal power at their clock pins (26.27 to 13.72 mW), while the gates
 took 0.75 mW. The tree builds a branch behind every gate, so the tree's cells
-tripled and its skew rose, which is what the hold buffers and the hold miss
-follow.
+tripled and its skew rose, which is what the hold buffers follow. The first
+clean checkout's power groups (``821272d``, without the hold ECO) differ from
+these by under 0.1 mW each; it had 6,970 rebuffers and 7,260 hold buffers.
 
 Clock gating
 ------------
@@ -230,17 +251,18 @@ asks for.
 
 The hold repair on the global route padded ends that met its margin
 narrowly as well: in one trial it put 3,718 buffers on 115 failing ends.  It
-now pads only the ends that miss, with the margin raised from 5 to 9 ps for
-the drift to the extracted wires, so that sign-off keeps the 5 ps that the
-chip can take. A hold repair on the extracted wires of the ECO stage was tried
+now pads only the ends that miss. The first clean checkout raised its margin
+from 5 to 9 ps for the drift to the extracted wires; the released flow pads
+at 3 ps there and leaves the 5 ps that the chip can take to the hold ECO on
+the routed wires. A hold repair on the extracted wires of the ECO stage was tried
 on two clean checkouts' routed designs, at margins of 7, 6, 4 and 1 ps. At
 each it found about 3,000 ends under the margin (3,218, 3,203, 3,134 and
 3,028) and inserted 8,859 to 10,059 buffers, although the final stage, on
 the same wires, reads only one end of the second design under 0 ps and a few
 under 6 ps. The stage's timing after its slew repair (constraints read a
 second time, case analysis lifted and restored, a slew limit on the design)
-does not agree with the final stage's, and that was not traced, so no hold
-repair on the routed design was taken. Hold repair after the tree and on the global route keeps the
+did not agree with the final stage's; section Hold on the routed design gives
+the cause and the hold ECO stage that replaced those trials. Hold repair after the tree and on the global route keeps the
 setup margin of 45 ps, to which the setup repairs now aim (10 and 5 ps
 before). With the lower margins the hold buffers of the port paths ate the
 setup slack of the ready inputs: a trial's sign-off gave +30.0 ps, at
@@ -310,6 +332,130 @@ checkout below, since the three clean checkouts before it had each shown a
 fault that the trials from one placement had not (the ECO stage's port line,
 the unbuffered outputs, and the leaf gates' hold).
 
+Hold on the routed design
+-------------------------
+
+The first clean checkout (``821272d``, below) left one endpoint 4.1 ps under
+0 at FF in sign-off, and its func hold at +1.8 ps, against the release's
++5 ps. The ECO stage's hold repair, tried before it, had read about 3,000
+ends under its margin where the final stage read a few. The cause is in the
+ECO stage's own timing: it reads the constraints without the built tree, so
+that the port budgets count from an ideal clock, and it lifts the case
+analysis, so that the scan enable and the BIST select switch in every mode;
+both serve its slew repair and neither is how sign-off times hold.
+
+A new stage, ``hold`` (``flow/hold.tcl``), runs between the ECO stage and
+fill. It extracts the routed wires as the final stage does, reads the
+constraints with the tree built and the case analysis in place, pads the ends
+under ``HOLD_ECO_MARGIN`` in func and mbist at both corners while keeping
+45 ps of setup (``repair_timing -hold``), legalizes only the new cells,
+reroutes their nets and stops on any router or antenna violation. On the
+routed design of ``821272d`` its timing before the repair equalled the final
+stage's (mbist at FF -2.0 ps, func +3.9 ps at ``u_axi_read_arb.r_data[98]``).
+
+The margin follows from how far sign-off read worse than the final stage.
+Sign-off's FF parasitics of ``821272d``, read into a session of the router
+with the fast corner alone, gave sign-off's own slack at the worst ends
+(-4.08 ps at ``addr_q[3]``, +3.96 ps at ``u_gather.run_lba[152]/SI``), so
+the gap is in the extraction, not in the session's corners: with the flow's
+own extraction, one corner or two gave the same figures. Among the 244 ends
+that both listed within the worst 273 at FF, sign-off read at most 3.9 ps
+worse; at a port end (``axi_rresp[0]`` to ``u_axi_read_arb.r_resp_q[0]``)
+sign-off's own run read 1.76 ps where the final stage read 7.26 ps, 5.5 ps
+worse. The margin is the 5 ps target plus that, rounded up: 11 ps.
+
+.. list-table:: Hold ECO trials on the 1.1 placement (flow's figures after the final stage; ``CTS``/``route`` are the earlier hold margins)
+   :header-rows: 1
+
+   * - Trial
+     - Cells
+     - Hold buffers
+     - Setup (SS)
+     - Hold (FF)
+     - Cells added by the stage
+   * - ``821272d``'s routed design, margins 5/9 ps, hold ECO added
+     - 96,489
+     - 7,415
+     - +59.0 ps
+     - +11.0 ps
+     - 197 (two rounds)
+   * - margins 5/5 ps, from the tree stage's database
+     - 96,286
+     - 7,213
+     - +62.3 ps
+     - +11.1 ps
+     - 350
+   * - margins 0/0 ps, from the scan tree's database
+     - 96,393
+     - 6,673
+     - +69.6 ps (SLVT 8.9%)
+     - +11.0 ps
+     - 340
+   * - margins 2/3 ps, from the scan tree's database (released)
+     - 95,628
+     - 6,659
+     - +55.7 ps
+     - +11.0 ps
+     - 269
+
+Sign-off's timing checks alone (``--only timing``) of the first trial's
+layout read +8.6 ps of hold at FF in every mode, +13.3 at TT and +16.5 at SS,
+with setup +64.3 ps at SS, and found nothing under the hold rows that were
+then pending. The margins after the tree and on the global route now only
+keep the routed design near its hold, and the ECO carries the target onto
+the extracted wires; at 0 ps the tree's hold repair still added 6,049
+buffers against 6,147 at 5 ps, so most hold buffers mend real misses (scan
+links between leaves, port paths and SRAM read registers), not margin.
+
+Hand-off timing read-back
+-------------------------
+
+The first clean checkout's ``make handoff`` read its timing views back at
+0.9 ps of hold in func at FF, against the final stage's 3.9 ps. A read-back
+of those views with the worst paths listed put
+``u_append.u_w_skid.out_data[197]`` first, at +0.94 ps, where the final
+stage read +12.8 ps and sign-off +11.6 ps: its two ``AO32x1`` cells took 9.5
+and 7.9 ps in the read-back against 15.3 and 13.8 ps in the final stage. The
+hand-off scripts did not take the router's settings, so their timer took the
+inputs of a gate that one net drives as switching together, which a hold
+check reads faster. With the settings sourced, the same views gave the final
+stage's worst end and figure (+3.94 ps at ``u_axi_read_arb.r_data[98]``).
+The corner, constraint, timing and model read-back scripts now source them.
+
+``make handoff`` in the clean clone of ``cfc3dc4``, after its whole
+sign-off, then gave:
+
+- LEF read-back: PASS. Equivalence of the hand-off netlist: PASS.
+- Timing read-back: PASS, every scene equal to the final stage's (func and
+  mbist: setup +55.7 ps at SS and +205.6 ps at FF, hold +11.2 and +11.0 ps).
+- Model read-back: PASS at TT (largest difference -0.62 ps, setup at
+  ``axi_wdata[99]``) and FF (-0.67 ps, ``axi_wdata[210]``), FAIL at SS: the
+  model gives 69.44 ps of setup at ``host_cmd_ready`` against the flat
+  block's 70.65 ps without the shared clock credit, 1.21 ps against a
+  tolerance of 1.0 ps, the model on the pessimistic side. The same figures
+  came from a model written and read back without the router's settings, so
+  the settings are not its cause. The path runs from
+  ``u_host_rx.u_skid.skid_valid`` through a rebuffer tree with a fanout of
+  46, an ``AND3x1`` and the port buffer (``BUFx2``) into the 5 fF load. The
+  cause of the 1.2 ps inside the model was not traced, and the model
+  read-back stays a listed miss; the other interfaces at SS differ by 0.28 to
+  0.72 ps.
+
+Equivalence on 8 threads
+------------------------
+
+CI of a clean clone of ``cfc3dc4`` (``.ci/run``, empty ``HOME``) passed 12 of
+its 13 steps and failed the equivalence of the routed netlist with the RTL:
+eqcheck, on 8 threads, gave INCONCLUSIVE after 746 s (``the search for a
+relation used up its share at 743 s``, 1,321 registers without a partner).
+``make equiv`` in the release clone, on 8 threads, gave the same verdict
+after 721 s. The same netlist, byte for byte (the hand-off's functional copy
+and the CI clone's), was proved equivalent in 31 s and 27 s on 4 threads.
+Sign-off's own ``equiv`` and ``rtl`` checks of the layout passed in the
+whole run. The search of eqcheck depends on its thread count, so the
+equivalence check now runs on 4 threads whatever ``THREADS`` is (commit
+``70f8388``, in ``tools/``).
+
 Enable paths into the gates
 ---------------------------
 
@@ -317,20 +463,24 @@ A gate sits earlier in the tree than its registers, so its enable has less
 time. Sign-off's slack check times each gate's enable against the gate's
 clock pin, at every corner, and no enable path is among the failing paths or
 the worst setup paths at SS in func (the worst is ``be_ready`` to
-``u_gather.out_data[28]``, +63.5 ps). The enable paths themselves were not
-listed by slack here: a report of the worst of them from the router's timer
-on the final database came out with ideal clocks and was not used.
+``u_gather.out_data[28]``, +63.5 ps, in the first clean checkout). A report
+of the enable paths from the router's timer on the final database came out
+with ideal clocks and was not used. Sign-off's own endpoint table of the
+released layout (``timing/func/SS/sta.tsv`` of the clean clone of
+``cfc3dc4``) lists all 918 gate enables: the worst is +95.7 ps at SS, at
+``clockgate$_223/ENA`` from ``u_host_rx.u_skid.out_data[32]``, the same in
+mbist, against +70.6 ps at the worst register; their worst hold at FF is
++37.5 ps (``clockgate$_193/ENA``).
 
 What was not checked
 --------------------
 
-- No layout of release 1.1 met hold with +5 ps. The one failing endpoint and
-  the hold goal stand in ``signoff/pending``, and the hold repair on the
-  routed design that would mend them was not taken, for the reason above.
-- The placed count misses 92,000, and stands in ``signoff/pending``.
-- The hand-off timing read-back's 3 ps difference at the fast corner was not
-  traced.
-- CI of a clean clone of ``3e47c15`` with an empty ``HOME`` passed its
-  thirteen steps in 880 s (``slack: OPEN final hold worst slack -2.0 ps,
-  listed as final_hold_slack``).
-- The enable paths into the gates were not listed separately.
+- The placed count misses 92,000 (95,628), and stands in
+  ``signoff/pending``. Three attempts missed it: the kit's delay cells for
+  hold, gates as leaves of the tree, and low hold margins ahead of the hold
+  ECO; the hold buffers that remain mend real misses.
+- ``make handoff`` fails its model read-back at SS by 0.21 ps over its
+  tolerance, at ``host_cmd_ready``; not traced.
+- The hold ECO's margin rests on the gap between the flow's and sign-off's
+  timing seen on one layout (``821272d``); sign-off of the released layout
+  read +9.9 ps where the flow read +11.0 ps.

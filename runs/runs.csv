@@ -56,3 +56,11 @@ r11_trial_leaf_gates,b6ca47e,16,global route,91521,29.3,0,8.1,0,,,release_1_1.rs
 r11_trial_leaf_gates_setup45,b6ca47e,16,global route,91693,77.7,0,8.1,0,,,release_1_1.rst
 r11_clean_8e11061_leaf_gates,b6ca47e,16,sign-off (stopped),94090,61.0,,2.0,0,0,,release_1_1.rst
 r11_clean_821272d,b6ca47e,16,final,96334,59.0,0,-2.0,0,0,41903,release_1_1.rst
+r11_trial_hold_eco,b6ca47e,16,hold ECO on the routed design of 821272d,96489,59.0,0,11.0,0,0,41915,release_1_1.rst
+r11_trial_hold_eco,b6ca47e,16,sign-off timing (--only timing),96489,64.3,,8.6,,,,release_1_1.rst
+r11_trial_hold_margins_5_5,b6ca47e,16,final,96286,62.3,0,11.1,0,0,41896,release_1_1.rst
+r11_trial_hold_margins_0_0,b6ca47e,16,final,96393,69.6,0,11.0,0,0,41898,release_1_1.rst
+r11_trial_hold_margins_2_3,b6ca47e,16,final,95628,55.7,0,11.0,0,0,41845,release_1_1.rst
+r11_clean_821272d,b6ca47e,16,whole sign-off,96334,63.5,,-4.1,0,0,,release_1_1.rst
+r11_clean_cfc3dc4,b6ca47e,16,final,95628,55.7,0,11.0,0,0,41845,release_1_1.rst
+r11_clean_cfc3dc4,b6ca47e,16,whole sign-off,95628,70.6,,9.9,0,0,,release_1_1.rst
