@@ -454,7 +454,9 @@ and the CI clone's), was proved equivalent in 31 s and 27 s on 4 threads.
 Sign-off's own ``equiv`` and ``rtl`` checks of the layout passed in the
 whole run. The search of eqcheck depends on its thread count, so the
 equivalence check now runs on 4 threads whatever ``THREADS`` is (commit
-``70f8388``, in ``tools/``).
+``70f8388``, in ``tools/``). CI of a clean clone of ``70f8388`` with an empty ``HOME``
+then passed all 13 steps in 1,226 s on 8 threads (``equiv: exit 0 after
+31 s``; ``slack: PASS final hold worst slack 11.0 ps``).
 
 Enable paths into the gates
 ---------------------------
