@@ -47,6 +47,19 @@ same scan tree database below (95,628 cells, +55.7 ps of setup and +11.0 ps
 of hold in the final stage), and the CI clones wrote the same routed DEF
 (the same checksum), so the build repeats.
 
+Sign-off was then run once more in the same clone with its release bars,
+beside a CI run in another clone (``signoff run signoff/wcj_top.toml
+--release -j 6 --out build/signoff-release``). It passed in 76 minutes with
+the same figures, its record check comparing them with the renewed
+``runs/signoff.csv``::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS wcj_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first start of that run stopped with errors after a few minutes, when the
+machine's disk filled with old build folders; those were removed and the run
+was started again.
+
 First clean checkout
 ~~~~~~~~~~~~~~~~~~~~
 
