@@ -6,8 +6,10 @@ it and who worked from the requirements and the plan alone. They worked
 concrete cases through it, recomputed its budgets and reported only faults
 that they could show with a failing case (R1 to R13). A second review of the
 plan, after those fixes, found six more (S1 to S6). Faults found later by
-verification are added with their fix (R14 and on). Every fix below is in
-the plan, the interface specification or the microarchitecture.
+verification are added with their fix (R14 and on). R16 and R17 were found
+after release 1.1 and are fixed in release 1.2, which releases 1.0 and 1.1
+lack. Every fix below is in the plan, the interface specification or the
+microarchitecture.
 
 The last column names runs of the top-level testbench (``+test=NAME``),
 unless it names a protocol model, a sign-off check or a flow step. A model
@@ -150,6 +152,18 @@ where ``make model`` shows each fault stopped by its check.
      - serious
      - The journal is idle only once every READ and WRITE accepted before has been answered.
      - message model, fault 11; ``mbist`` run, READ and CTRL write back to back in both orders, then an MBIST start through the TAP before the READ is answered
+   * - R16
+     - reading of the RTL against the interface specification, after release 1.1
+     - With the journal disabled and idle and ``host_rsp_ready`` low, CFG_RD ID, CFG_RD ID, CFG_WR CTRL 1 and a one-sector WRITE are sent back to back. The two responses fill the response path, the CFG_WR waits, and the WRITE's last beat waits behind it with 15 payload beats in the staging SRAMs. An MBIST start through the TAP is taken, because the start rule looked only at ``enable`` and at the journal being idle. The March overwrites the staged payload, the CFG_WR then enables the journal, the WRITE is answered OK, 15 of its 16 beats reach the log as zeros, and a READ of the sector returns zeros with coverage 0x01.
+     - serious
+     - A start also needs a quiet host interface: no accepted beat waiting, no packet partly received, nothing between the parser and the response queue, no response queued or waiting on ``host_rsp_*``, and no CFG_WR still settling. ``STATUS.idle`` keeps its own rule. Fixed in release 1.2 by the functional ECO.
+     - ``hazard`` run, three starts: with a response held, with a WRITE partly received, and the failing case above, each refused with the payload, the responses and the READ checked exactly
+   * - R17
+     - reading of the RTL against the interface specification, after release 1.1
+     - Five one-sector WRITEs to bank 0, set 0x42 with the backend held: the fifth overflows the bucket and forces one destage, which waits at the backend. The bank repeats its request every 2,048 cycles, the age scanner offers the same entry, the window drops it because it is in the gather, and the scanner counted every forced offer taken. FORCED_COUNT read 4 against RUN_COUNT 1 after 8,000 cycles.
+     - minor
+     - FORCED_COUNT counts a forced destage once, when the window takes the entry as a new forced entry or marks an entry that it holds as forced; the window gives the count, and the scanner's count register is removed. Fixed in release 1.2 by the functional ECO.
+     - ``hazard`` run, FORCED_COUNT and RUN_COUNT exactly 1 after a held forced run that the bank asked for three times; the reference model checks every statistics counter exactly where it can know its value
 
 Mutant survivors
 ----------------

@@ -434,6 +434,17 @@ in flight and the destage window has room, the journal checks every entry for
 age at least once every 3,600 cycles. ``log_full`` is set while a write waits
 for log space.
 
+The counters are cleared by a core reset and wrap at ``2^32``. WRITE_COUNT,
+READ_COUNT and ERROR_COUNT count a response as it is sent, so a CFG_RD sees
+every response ahead of its own. RUN_COUNT and DESTAGE_COUNT count a run when
+the backend takes its last beat. FORCED_COUNT counts each forced destage of a
+full bucket once, when the destage window takes the bucket's oldest entry as a
+new forced entry or marks an entry that it already holds as forced. While the
+write waits, the bank repeats its request every 2,048 cycles. A repeated offer
+is not counted when the window already holds that entry as forced, when the
+entry is in the gather buffer or on the backend, or when a newer write has
+replaced it.
+
 Requests that meet
 ------------------
 
@@ -457,7 +468,7 @@ Requests that meet
    * - CFG_WR during traffic
      - takes effect in command order; earlier commands are not affected
    * - MBIST start during traffic or with data held
-     - refused; ``MBIST_STATUS.refused`` is set
+     - refused; ``MBIST_STATUS.refused`` is set (the rule is under Test access port)
    * - AXI4 error response
      - the journal becomes fatal: every pending and later command is answered FATAL until a core reset
 
@@ -511,8 +522,17 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1111 and every other code
      - 1 bit
 
-A rise of ``run`` starts MBIST if the journal is disabled and idle, and sets
-``refused`` otherwise. Clearing ``run`` during a March aborts it. MBIST runs
+A rise of ``run`` starts MBIST only if ``enable`` is clear, the journal is
+idle and the host interface is quiet, and sets ``refused`` otherwise. The host
+interface is quiet when no command beat that the block has accepted waits to
+be parsed, no packet is partly received (its first beat accepted and its last
+not yet), every command received has its response queued, no response is
+queued or waiting on ``host_rsp_*``, and no CFG_WR is still taking effect.
+So a start is refused while the host holds ``host_rsp_ready`` low on a
+response, and while a WRITE's payload sits in the staging SRAMs, whatever
+commands are ahead of it. ``STATUS.idle`` does not include the host interface,
+because the CFG_RD that reads STATUS is itself a command in flight. A refused
+start changes nothing else. Clearing ``run`` during a March aborts it. MBIST runs
 March C- on all 22 SRAMs at the core clock. While MBIST runs, and until the
 index clear that follows its end, ``STATUS.bist_busy`` is set and
 ``host_cmd_ready`` is low. The index clear follows every end of MBIST,

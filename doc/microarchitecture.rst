@@ -100,6 +100,12 @@ the order of the fail-bit table in the interface specification.
 
 A rise of the synchronised ``run`` starts the March if ``start_allowed`` is
 high and no March or clear is in progress, and sets ``refused`` otherwise.
+``start_allowed`` is ``!enable && idle && ports_open`` and, from release 1.2,
+both halves of the host interface quiet: ``quiet`` of ``wcj_host_rx`` (no beat
+in its skid, no packet in payload, no dispatch) and of ``wcj_host_tx`` (an
+empty response queue, no read streaming, no response in its skid and no
+CFG_WR pending). The two are combinational, from registers, so the start
+decision keeps its single cycle.
 The start pulses ``bist.clear`` and raises ``bist.sel`` and ``bist_busy``.
 The March then presents one access in each cycle, over addresses 0 to 255:
 w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), r0. That is
@@ -203,6 +209,10 @@ it. ``held_query`` is the offer itself in the cycle that the window takes
 it, and the window samples ``held_by_gather`` in the next cycle. The window
 never releases a member in the cycle in which it takes an offer.
 A ``change`` removes every entry at a named location, in the cycle after it.
+From release 1.2 the window drives ``forced_new`` to ``wcj_config`` for
+FORCED_COUNT: high in the insert cycle of a forced offer that becomes a new
+entry, or that marks a held entry at its location forced when none of them
+was. The age scanner no longer counts forced offers.
 The run builder sweeps upward in LBA from the end of the last released run
 and wraps at the top. A run extends while the next entry begins where the run
 ends, up to 32 sectors and 12 members (a chunk holds four extents at most, so
