@@ -131,6 +131,10 @@ export HOLD_ECO_MARGIN = 11
 export HOLD_ECO_SETUP_MARGIN = 45
 export HOLD_ECO_ROUNDS = 2
 
+# Functional ECO on the routed design: the setup margin that its repair keeps on the flow's extracted wires (ps),
+# the goal of 45 ps at the slow corner; its hold repair takes the hold ECO's margins above
+export ECO_REPAIR_SETUP_MARGIN = 45
+
 # Fill
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
