@@ -1,21 +1,22 @@
 # Hand-off views of the routed block
 
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(FLOW_BUILD)/handoff
-HANDOFF_ODB := $(FLOW_BUILD)/final/$(TOP).odb
-HANDOFF_DEF := $(FLOW_BUILD)/final/$(TOP).def
-HANDOFF_GDS := $(FLOW_BUILD)/final/$(TOP).gds
-HANDOFF_FLOW_CORNERS := $(FLOW_BUILD)/final/reports/corners.txt
+# The layout handed off is the ECO's, release 1.2
+HANDOFF_WORK := $(ECO_FLOW)/handoff
+HANDOFF_ODB := $(ECO_FLOW)/final/$(TOP).odb
+HANDOFF_DEF := $(ECO_FLOW)/final/$(TOP).def
+HANDOFF_GDS := $(ECO_FLOW)/final/$(TOP).gds
+HANDOFF_FLOW_CORNERS := $(ECO_FLOW)/final/reports/corners.txt
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func scan_shift mbist
 HANDOFF_SRAM_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 
 # The whole sign-off run of the layout, whose port figures the timing models are held to
-HANDOFF_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_$(ECO)
 
 # The netlist simulations and the IR report write into the checks folder of the final stage
-HANDOFF_CHECKS := $(BUILD)/checks/final
+HANDOFF_CHECKS := $(BUILD)/checks/$(ECO)
 
 # Signal layers are blocked over the whole block in the abstract, and the supply pins lie on the top layer
 HANDOFF_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
@@ -70,10 +71,10 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 # Simulate scan shift and MBIST on the netlist of the final layout, and keep their logs
 $(HANDOFF_DIR)/scan_sim.log: $(HANDOFF_ODB)
 	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory scan-sim CHECK_DEF=$(HANDOFF_DEF)
+	$(MAKE) --no-print-directory scan-sim CHECK_DEF=$(HANDOFF_DEF) CHECK_DIR=$(HANDOFF_CHECKS)
 	cp $(HANDOFF_CHECKS)/scan-sim.log $@
 $(HANDOFF_DIR)/mbist_sim.log: $(HANDOFF_ODB) $(HANDOFF_DIR)/scan_sim.log
-	$(MAKE) --no-print-directory mbist-sim CHECK_DEF=$(HANDOFF_DEF)
+	$(MAKE) --no-print-directory mbist-sim CHECK_DEF=$(HANDOFF_DEF) CHECK_DIR=$(HANDOFF_CHECKS)
 	cp $(HANDOFF_CHECKS)/mbist-sim.log $@
 
 # Write the netlists and the chain description, and check that the simulated netlist is the one handed over
@@ -166,6 +167,7 @@ $(HANDOFF_WORK)/equiv.pass: $(HANDOFF_NETLIST) flow/handoff/functional.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	tclsh flow/handoff/functional.tcl $< $(EQUIV_SCAN_OUTPUTS) $(HANDOFF_WORK)/$(TOP)_functional.v
 	@$(MAKE) --no-print-directory equiv-file EQUIV_FILE=$(HANDOFF_WORK)/$(TOP)_functional.v EQUIV_FILE_DIR=$(HANDOFF_WORK)/equiv \
+	  BUILD=$(ECO_BUILD) SYNTH_RTL="$(ECO_RTL)" \
 	  > $(HANDOFF_WORK)/equiv.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/equiv.log; \
 	if [ $$status -eq 0 ]; then echo "handoff: equiv: PASS" | tee -a $(HANDOFF_WORK)/equiv.log; \
 	else echo "handoff: equiv: FAIL" | tee -a $(HANDOFF_WORK)/equiv.log; exit 1; fi
