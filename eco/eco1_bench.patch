@@ -372,10 +372,58 @@ index 6959704..5a66ab4 100644
      // A fatal journal answers FATAL after the slack
      model.set_fatal(100);
 diff --git a/tb/wcj_tb.sv b/tb/wcj_tb.sv
-index d7ba643..cb4c81b 100644
+index d7ba643..c7ba181 100644
 --- a/tb/wcj_tb.sv
 +++ b/tb/wcj_tb.sv
-@@ -2443,6 +2443,265 @@ module wcj_tb;
+@@ -175,6 +175,7 @@ module wcj_tb;
+   bit tap_idle;
+   longint unsigned step_fall_cycle;
+   longint unsigned dr_update_cycle;
++  event dr_update_next;
+   longint unsigned trst_fall_cycle;
+   longint unsigned ready_high_cycles;
+   longint unsigned capture_ready_high;
+@@ -188,10 +189,12 @@ module wcj_tb;
+     forever #(period_ns / 2.0) clk = ~clk;
+   end
+ 
++  localparam real TCK_HALF_NS = 20.0;
++
+   initial begin
+     tck = 0;
+     #7.3;
+-    forever #20 tck = ~tck;
++    forever #(TCK_HALF_NS) tck = ~tck;
+   end
+ 
+   // Count cycles
+@@ -264,6 +267,15 @@ module wcj_tb;
+     end
+   end
+ 
++  // Note the last clock edge at which the command port was open
++  longint unsigned ready_last_high;
++
++  always @(posedge clk) begin : ready_last
++    if (host_cmd_ready === 1'b1) begin
++      ready_last_high <= cycle;
++    end
++  end
++
+   // Stop a run that overstays or stalls
+   always @(posedge clk) begin : watchdog
+     if (cycle > max_cycles) begin
+@@ -583,6 +595,9 @@ module wcj_tb;
+       data_out[i] = out_bit;
+     end
+     tap_step(1, 0, unused);
++
++    // Announce the Update-DR fall of TCK, half a TCK period ahead
++    -> dr_update_next;
+     tap_step(0, 0, unused);
+ 
+     // The register updates on the falling edge of TCK in Update-DR
+@@ -2443,6 +2458,370 @@ module wcj_tb;
      drain(40000);
    endtask
  
@@ -546,6 +594,110 @@ index d7ba643..cb4c81b 100644
 +    mbist_taken_once_idle("a WRITE packet partly received");
 +  endtask
 +
++  // Measure the clock edges from the Update-DR fall of TCK to the edge that takes a start, on a
++  // start in the quiet journal. Clearing run then aborts it and leaves refused clear.
++  task automatic measure_start_delay(output int delay);
++    bit [25:0] status;
++    tap_mbist_run(1);
++    wait_bist_busy();
++    delay = int'(ready_last_high - dr_update_cycle);
++    abort_watch = 1;
++    tap_mbist_run(0);
++    abort_at = dr_update_cycle;
++    check_reopen("run was cleared");
++    tap_mbist_status(status);
++    if (status[0] || status[1] || status[3]) begin
++      fail($sformatf("MBIST status after the aborted start that measures the start delay: %s", mbist_text(status)));
++    end
++    if (delay < 1 || delay > 8) begin
++      fail($sformatf("MBIST start taken %0d clock edges after the Update-DR fall of TCK, the case needs 1 to 8", delay));
++    end
++  endtask
++
++  // Offer c so that the block takes its first beat lead edges before the edge that would take the
++  // start, delay edges after the coming Update-DR fall. Edges are labelled as dr_update_cycle
++  // labels them, so the fall's label is the first rising edge after it.
++  task automatic send_before_update(wcj_cmd c, int delay, int lead);
++    real update_at;
++    real first_fall;
++    real next_fall;
++    real period;
++    longint unsigned update_edge;
++    longint unsigned send_edge;
++    @(dr_update_next);
++    update_at = $realtime + TCK_HALF_NS;
++
++    // Measure the clock as simulated, since the time precision rounds its half period
++    @(negedge clk);
++    first_fall = $realtime;
++    @(negedge clk);
++    next_fall = $realtime;
++    period = next_fall - first_fall;
++    update_edge = cycle + longint'($floor((update_at - next_fall - period / 2.0) / period)) + 1;
++
++    // The host agent offers a queued beat on the next rising edge, and the block takes it on the one after
++    send_edge = update_edge + longint'(delay - lead - 1);
++    while (cycle < send_edge) begin
++      @(negedge clk);
++    end
++    send(c);
++  endtask
++
++  // Start MBIST with a command's first beat taken lead edges before the start edge, so that at
++  // that edge the beat waits to be parsed (lead 1) or its command has just been received. The host
++  // holds the responses, so the interface is busy at the start edge for every lead.
++  task automatic mbist_first_beat(int lead, bit write);
++    wcj_cmd c;
++    bit [25:0] status;
++    longint unsigned expected;
++    longint unsigned start;
++    int delay;
++    string what;
++    measure_start_delay(delay);
++    rsp_ready_pct = 0;
++    tick(2);
++    if (write) begin
++      c = make_write(36'h0_0012_3600, 1);
++    end else begin
++      c = make_cfg_read(REG_STATUS);
++    end
++    fork
++      send_before_update(c, delay, lead);
++    join_none
++    tap_mbist_run(1);
++    expected = dr_update_cycle + longint'(delay - lead);
++    what = $sformatf("the first beat of %s taken at start edge minus %0d", c.name(), lead);
++    if (c.header_at != expected) begin
++      fail($sformatf("the case was not set up: %s taken at edge %0d, expected edge %0d (start delay %0d from edge %0d)",
++                     c.name(), c.header_at, expected, delay, dr_update_cycle));
++    end
++    tap_mbist_status(status);
++    if (status[0] || status[1] || !status[3]) begin
++      fail($sformatf("MBIST start with %s was not refused: %s", what, mbist_text(status)));
++    end else begin
++      $display("PROGRESS %s: MBIST start with %s refused: %s", test_name, what, mbist_text(status));
++    end
++
++    // Take the response, then clear run and wait for the port, aborting a start that was taken
++    rsp_ready_pct = 100;
++    wait_done(c, 20000);
++    expect_status(c, write ? ST_DISABLED : ST_OK);
++    tap_mbist_run(0);
++    start = cycle;
++    while (host_cmd_ready !== 1'b1 && cycle < start + 4000) begin
++      @(posedge clk);
++    end
++  endtask
++
++  // Start with a header beat taken by the block in the cycles just before the start edge
++  task automatic mbist_unparsed_beat();
++    check_disabled_idle();
++    mbist_first_beat(1, 0);
++    mbist_first_beat(2, 0);
++    mbist_first_beat(3, 0);
++    mbist_first_beat(1, 1);
++  endtask
++
 +  // Start while a WRITE waits behind a CTRL write that enables the journal. The two CFG_RD
 +  // responses fill the response path, so the CTRL write cannot complete and the WRITE stays inside
 +  // the block with its payload staged, where a March would overwrite it.
@@ -634,6 +786,7 @@ index d7ba643..cb4c81b 100644
 +    forced_once();
 +    mbist_response_waiting();
 +    mbist_partial_packet();
++    mbist_unparsed_beat();
 +    mbist_waiting_write();
 +    read_counters();
 +  endtask
@@ -641,7 +794,7 @@ index d7ba643..cb4c81b 100644
    // Run selection
  
    // Each test runs in a process of its own
-@@ -2537,10 +2796,18 @@ module wcj_tb;
+@@ -2537,10 +2916,18 @@ module wcj_tb;
      end
    end
  
