@@ -94,8 +94,9 @@ $(FLOW_BUILD)/final/$(TOP).gds: $(FLOW_BUILD)/final/$(TOP).odb flow/gds.py
 # Pictures of the final layout for the documents, generated from its DEF; the PNGs are committed
 # The layout picture shows the floorplan without wires, and the density picture the placed cells per bin.
 PICTURE_WIDTH := 480
+PICTURE_DEF ?= $(FLOW_BUILD)/final/$(TOP).def
 define draw_picture
-	klayout -zz -r flow/layout_picture.py -rd picture=$(1) -rd def_file=$(FLOW_BUILD)/final/$(TOP).def \
+	klayout -zz -r flow/layout_picture.py -rd picture=$(1) -rd def_file=$(PICTURE_DEF) \
 	  -rd lef_files="$(GDS_LEFS)" -rd bump_file=$(BUMP_MAP) -rd width=$(PICTURE_WIDTH) -rd out_file=$(2) \
 	  > $(FLOW_BUILD)/final/$(1)_image.log 2>&1 || (tail -20 $(FLOW_BUILD)/final/$(1)_image.log; false)
 	grep '^picture:' $(FLOW_BUILD)/final/$(1)_image.log
