@@ -88,9 +88,11 @@ $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(TOP)_phys.v $(HANDOFF_DIR)/scan_chains.txt &
 	  grep -v '^ *wire ' $$file > $(HANDOFF_WORK)/$$(basename $$(dirname $$file)).body; \
 	  grep '^ *wire ' $$file | sort > $(HANDOFF_WORK)/$$(basename $$(dirname $$file)).wires; \
 	done
-	@cmp -s $(HANDOFF_WORK)/handoff.body $(HANDOFF_WORK)/final.body && cmp -s $(HANDOFF_WORK)/handoff.wires $(HANDOFF_WORK)/final.wires \
+	@cmp -s $(HANDOFF_WORK)/handoff.body $(HANDOFF_WORK)/$(notdir $(HANDOFF_CHECKS)).body \
+	  && cmp -s $(HANDOFF_WORK)/handoff.wires $(HANDOFF_WORK)/$(notdir $(HANDOFF_CHECKS)).wires \
 	  || { echo "handoff: FAIL $(HANDOFF_NETLIST) is not the netlist that the simulations ran ($(HANDOFF_CHECKS)/$(TOP).v)"; exit 1; }
-	@rm -f $(HANDOFF_WORK)/handoff.body $(HANDOFF_WORK)/final.body $(HANDOFF_WORK)/handoff.wires $(HANDOFF_WORK)/final.wires
+	@rm -f $(HANDOFF_WORK)/handoff.body $(HANDOFF_WORK)/$(notdir $(HANDOFF_CHECKS)).body $(HANDOFF_WORK)/handoff.wires \
+	  $(HANDOFF_WORK)/$(notdir $(HANDOFF_CHECKS)).wires
 	@echo "handoff: the simulated netlist equals $(HANDOFF_NETLIST) but for the order of its wire declarations"
 
 # Take the functional constraints without the port drivers for the timing models
@@ -184,7 +186,7 @@ $(HANDOFF_DIR)/mbist_access.txt: $(HANDOFF_DIR)/mbist_sim.log flow/handoff/mbist
 # Take the IR report of the final layout
 $(HANDOFF_DIR)/ir_report.txt: $(HANDOFF_ODB) $(HANDOFF_SIGNOFF_DIR)/report.json flow/ir_report.tcl
 	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory ir-report CHECK_DEF=$(HANDOFF_DEF)
+	$(MAKE) --no-print-directory ir-report CHECK_DEF=$(HANDOFF_DEF) CHECK_DIR=$(HANDOFF_CHECKS) IR_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR)
 	cp $(HANDOFF_CHECKS)/ir_report.txt $@
 
 # List the views with their checksums, and the read-backs that passed
