@@ -3,8 +3,9 @@ include = ["signoff/wcj_top_eco1.limits.toml", "signoff/wcj_top.power.toml", "si
 # The patched sources, which make copies and patches from the release's (make eco-sources)
 design = "$build/eco1/src/design.json"
 
-# Gate-level runs of the bench take up to about 1,100 s of CPU each against sign-off's time-out of 1,200 s, and
-# one of them gave no verdict in 20 minutes on a machine loaded with other simulations, so every time-out is doubled
+# The longest gate-level run, review on the routed netlist, took 451 to 471 s of CPU in the clean clone of release
+# 1.2, and 981 to 1,084 s (logged up to 1,159 s) on a machine loaded with other simulations, where one gave no verdict
+# within sign-off's time-out of 1,200 s; doubling every time-out gives 2,400 s, twice the slowest run seen
 patience = 2
 
 # Targets of release 1.1, which the ECO keeps
