@@ -8,10 +8,29 @@ tile's process and temperature monitor. Ports, packets, registers and the
 behaviour of each reset are specified in *Kutztown-WCJ interface*. These notes
 say what the chip must provide around the block.
 
+Release 1.2 is a functional ECO on the routed layout of release 1.1. Its
+ports, pins and outline are those of release 1.1, which sign-off's frozen
+comparison holds, and the ECO leaves the power grid, the bumps and the
+keep-out alone, so a chip floorplan made for release 1.1 stands. Two
+behaviours change at the ports: an MBIST start through the TAP is refused while the host
+interface is busy, and FORCED_COUNT counts each forced destage once
+(*Kutztown-WCJ interface*, sections Test access port and Registers). Releases
+1.0 and 1.1 lack both fixes, so a chip that holds either must not start MBIST
+while the host has commands or responses in flight.
+
+The timing at the ports moved little. Setup at SS is unchanged at +70.6 ps,
+and the worst hold at FF fell from +9.9 ps to +9.1 ps, at the input
+``axi_rdata[11]``, outside the logic that the ECO changed, so the chip has
+0.8 ps less hold margin at that input. The hand-off views of release 1.2 (``make
+handoff``) read back as those of release 1.1 did: the LEF, the netlist
+equivalence, the timing read-back and the TT and FF models pass, and at SS the
+model gives 69.39 ps of setup at ``host_cmd_ready`` against the flat block's
+70.61 ps, 1.22 ps against the tolerance of 1.0 ps.
+
 Each figure measured on a layout is given once, with the run that it comes
-from. The figures under Figures come from the whole sign-off of release 1.1
-and the routed layout that it judged, which passed (record *Release 1.1*).
-The figures of release 1.0 are in the record *Release 1.0*.
+from. The figures under Figures come from the whole sign-off of release 1.2
+and the routed layout that it judged (record *Release 1.2*). The figures of
+releases 1.0 and 1.1 are in their records.
 
 Outline
 -------
@@ -592,7 +611,7 @@ Liberty, so the power and IR figures do not rest on their timing view, but
 they are estimates as well, since no characterised SRAM power stands behind
 them.
 
-.. list-table:: Figures of release 1.1 (whole sign-off of a clean clone of commit ``cfc3dc4``, and the target check and IR report after it)
+.. list-table:: Figures of release 1.2 (whole sign-off of a clean clone of commit ``52a1377``, and the target check and IR report after it)
    :header-rows: 1
 
    * - Figure
@@ -602,7 +621,7 @@ them.
      - +70.6 ps
      - yes, SRAM timing
    * - hold WNS, FF
-     - +9.9 ps, every mode
+     - +9.1 ps, every mode (an input, ``axi_rdata[11]``; +9.9 ps in release 1.1)
      - yes, SRAM timing
    * - port budgets, every mode
      - met
@@ -632,7 +651,7 @@ them.
      - 19 mA and 16 mA (134.6 mW at 0.63 V over 11 and 13 bumps)
      - yes, SRAM power
    * - scan chains
-     - 16 chains of 1,461 (chains 0 to 3) or 1,462 flops, 23,388 flops in all
+     - 16 chains of 1,461 (chains 0 to 3 and 8) or 1,462 flops, 23,387 flops in all (chain 8 lost the register that the ECO removed)
      - no
    * - worst slew, SS
      - 293.0 ps (limit 320 ps), at an SRAM clock buffer

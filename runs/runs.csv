@@ -64,3 +64,7 @@ r11_trial_hold_margins_2_3,b6ca47e,16,final,95628,55.7,0,11.0,0,0,41845,release_
 r11_clean_821272d,b6ca47e,16,whole sign-off,96334,63.5,,-4.1,0,0,,release_1_1.rst
 r11_clean_cfc3dc4,b6ca47e,16,final,95628,55.7,0,11.0,0,0,41845,release_1_1.rst
 r11_clean_cfc3dc4,b6ca47e,16,whole sign-off,95628,70.6,,9.9,0,0,,release_1_1.rst
+r12_eco_values_only,37b3ef9,16,eco final,95681,52.0,0,11.1,0,0,41851,release_1_2.rst
+r12_eco_clean_52a1377,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1_2.rst
+r12_ci_52a1377,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1_2.rst
+r12_clean_52a1377,37b3ef9,16,whole sign-off,95706,70.6,,9.1,0,0,,release_1_2.rst
