@@ -157,7 +157,7 @@ where ``make model`` shows each fault stopped by its check.
      - With the journal disabled and idle and ``host_rsp_ready`` low, CFG_RD ID, CFG_RD ID, CFG_WR CTRL 1 and a one-sector WRITE are sent back to back. The two responses fill the response path, the CFG_WR waits, and the WRITE's last beat waits behind it with 15 payload beats in the staging SRAMs. An MBIST start through the TAP is taken, because the start rule looked only at ``enable`` and at the journal being idle. The March overwrites the staged payload, the CFG_WR then enables the journal, the WRITE is answered OK, 15 of its 16 beats reach the log as zeros, and a READ of the sector returns zeros with coverage 0x01.
      - serious
      - A start also needs a quiet host interface: no accepted beat waiting, no packet partly received, nothing between the parser and the response queue, no response queued or waiting on ``host_rsp_*``, and no CFG_WR still settling. ``STATUS.idle`` keeps its own rule. Fixed in release 1.2 by the functional ECO.
-     - ``hazard`` run, three starts: with a response held, with a WRITE partly received, and the failing case above, each refused with the payload, the responses and the READ checked exactly
+     - ``hazard`` run, starts with a response held, with a WRITE partly received, with a command's first beat taken one to three clock edges before the start edge, and the failing case above, each refused with the payload, the responses and the READ checked exactly
    * - R17
      - reading of the RTL against the interface specification, after release 1.1
      - Five one-sector WRITEs to bank 0, set 0x42 with the backend held: the fifth overflows the bucket and forces one destage, which waits at the backend. The bank repeats its request every 2,048 cycles, the age scanner offers the same entry, the window drops it because it is in the gather, and the scanner counted every forced offer taken. FORCED_COUNT read 4 against RUN_COUNT 1 after 8,000 cycles.

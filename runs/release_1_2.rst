@@ -375,6 +375,20 @@ The worst hold at FF, +9.1 ps against release 1.1's +9.9 ps, is at the input
 ``axi_rdata[11]`` into ``u_axi_read_arb.r_data[11]``, outside the cones that
 the ECO changed; setup at SS is unchanged at +70.6 ps.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of ``52a1377``, beside
+the sign-off run above, passed all fourteen steps in 1,407 s on 8 threads
+(``ci: 14 passed, 0 failed``): the function checks of the patched copy took
+6 minutes, release 1.1's flow to the GDS 9.5, the ECO to its GDS 3, and the
+ECO's equivalence proof 26 s. The slack gate read +41.4 ps of setup on the
+placed design and +50.4 ps of setup and +11.1 ps of hold on the ECO's routed
+one.
+A clean clone of ``e1d6823`` (the release with its records, the hand-off's
+fixes and CI's package list) passed all fourteen steps again, alone on the
+machine, in 1,263 s.
+
 What was not run
 ----------------
 

@@ -68,3 +68,4 @@ r12_eco_values_only,37b3ef9,16,eco final,95681,52.0,0,11.1,0,0,41851,release_1_2
 r12_eco_clean_52a1377,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1_2.rst
 r12_ci_52a1377,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1_2.rst
 r12_clean_52a1377,37b3ef9,16,whole sign-off,95706,70.6,,9.1,0,0,,release_1_2.rst
+r12_ci_e1d6823,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1_2.rst
