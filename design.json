@@ -58,7 +58,8 @@
       "+test=stress",
       "+test=review",
       "+test=window",
-      "+test=log"
+      "+test=log",
+      "+test=hazard"
     ]
   },
   "spec": "doc/interface.rst",

@@ -27,8 +27,7 @@ module wcj_age_scan
   output logic offer_valid,
   input  logic offer_ready,
   output extent_t offer,
-  output logic offer_force,
-  output logic forced
+  output logic offer_force
 );
 
   typedef enum logic [2:0] {
@@ -284,14 +283,5 @@ module wcj_age_scan
   assign offer_valid = offer_valid_q;
   assign offer = offer_q;
   assign offer_force = offer_force_q;
-
-  // Count forced offers taken by the window
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      forced <= 1'b0;
-    end else begin
-      forced <= offer_valid_q && offer_ready && offer_force_q;
-    end
-  end
 
 endmodule

@@ -52,7 +52,9 @@ module wcj_host_rx
 
   output logic commit_write,
   output logic [1:0] commit_banks,
-  output logic commit_fresh
+  output logic commit_fresh,
+
+  output logic quiet
 );
 
   // Buffer the command stream
@@ -238,6 +240,9 @@ module wcj_host_rx
   assign stall = ending ? end_stall : header_stall;
   assign beat_ready = !stall;
   assign fire = beat_valid && !stall;
+
+  // Report a parser with no beat waiting, no packet partly received and nothing in dispatch
+  assign quiet = !beat_valid && !in_payload && !dispatch_valid;
 
   // Report a write that waits for log space, and the commit for the latency check
   assign log_wait = ending && end_write && !alloc_ok;

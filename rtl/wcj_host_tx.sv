@@ -45,7 +45,9 @@ module wcj_host_tx
 
   output logic sent_valid,
   output logic [3:0] sent_opcode,
-  output logic [3:0] sent_status
+  output logic [3:0] sent_status,
+
+  output logic quiet
 );
 
   localparam int ENTRIES = 32;
@@ -278,6 +280,9 @@ module wcj_host_tx
       out_last = header_beats == 8'd0;
     end
   end
+
+  // Report no response queued, streaming or waiting at the port, and no CFG_WR still settling
+  assign quiet = !queue_valid && !streaming && !rsp_valid && !cfg_pending;
 
   wcj_skid #(
     .WIDTH(BEAT_W + 1)

@@ -176,6 +176,7 @@ module wcj_top
   logic commit_write;
   logic [1:0] commit_banks;
   logic commit_fresh;
+  logic rx_quiet;
 
   wcj_host_rx u_host_rx (
     .clk(clk),
@@ -219,7 +220,8 @@ module wcj_top
     .dispatch_end(dispatch_end),
     .commit_write(commit_write),
     .commit_banks(commit_banks),
-    .commit_fresh(commit_fresh)
+    .commit_fresh(commit_fresh),
+    .quiet(rx_quiet)
   );
 
   assign host_cmd_ready = rx_cmd_ready && cmd_gate;
@@ -469,6 +471,7 @@ module wcj_top
 
   // Send responses
   logic rsp_valid;
+  logic tx_quiet;
 
   wcj_host_tx u_host_tx (
     .clk(clk),
@@ -507,7 +510,8 @@ module wcj_top
     .rsp_last(host_rsp_last),
     .sent_valid(sent_valid),
     .sent_opcode(sent_opcode),
-    .sent_status(sent_status)
+    .sent_status(sent_status),
+    .quiet(tx_quiet)
   );
 
   assign host_rsp_valid = rsp_valid && port_gate;
@@ -577,8 +581,7 @@ module wcj_top
     .offer_valid(offer_valid),
     .offer_ready(offer_ready),
     .offer(offer),
-    .offer_force(offer_force),
-    .forced(forced)
+    .offer_force(offer_force)
   );
 
   wcj_window #(
@@ -599,7 +602,8 @@ module wcj_top
     .member_valid(member_valid),
     .member_ready(member_ready),
     .member(member),
-    .empty(window_empty)
+    .empty(window_empty),
+    .forced_new(forced)
   );
 
   wcj_gather u_gather (
@@ -682,7 +686,7 @@ module wcj_top
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
-    .start_allowed(!enable && idle && ports_open),
+    .start_allowed(!enable && idle && ports_open && rx_quiet && tx_quiet),
     .bist(bist),
     .bist_fail({gather_bist_fail, assembly_bist_fail, bank_bist_fail[1], bank_bist_fail[0], stage_bist_fail}),
     .clear_request(clear_request),

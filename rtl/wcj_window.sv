@@ -25,7 +25,8 @@ module wcj_window
   input  logic member_ready,
   output member_t member,
 
-  output logic empty
+  output logic empty,
+  output logic forced_new
 );
 
   localparam int RUN_MAX = 32;
@@ -254,6 +255,12 @@ module wcj_window
   // Insert, removal and run marking for this cycle
   assign insert_go = (state == INSERT_SHIFT) && pending_live && !pending_dup && !pending_held;
   assign dup_mark = (state == INSERT_SHIFT) && pending_live && pending_dup && pending_force;
+
+  // Count a forced offer once it gives the window a new forced entry. A
+  // re-offer of an entry that is already forced, gathered or dead is not a
+  // new forced destage.
+  assign forced_new = (insert_go && pending_force) || (dup_mark && |(dup & ~forced));
+
   assign new_live = !named(pending.loc, change_q_valid, change_q);
   assign remove_go = (state == IDLE) ? |dead : member_take;
   assign remove_source = (state == EMIT) ? in_run : dead;

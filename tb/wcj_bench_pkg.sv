@@ -15,6 +15,9 @@ package wcj_bench_pkg;
   int rsp_ready_pct = 100;
   bit randomize_ignored = 1;
 
+  // beat of a packet before which the host pauses, -1 for none
+  int host_pause_beat = -1;
+
   // AXI4 memory knobs
   int aw_ready_pct = 100;
   int w_ready_pct = 100;

@@ -87,7 +87,7 @@ module wcj_host_agent
     if (current == null) begin
       host_cmd_valid <= 0;
     end else if (!host_cmd_valid || taken || (in_reset && beat_index == 0)) begin
-      if (chance(host_gap_pct) && !in_reset) begin
+      if ((chance(host_gap_pct) || (host_pause_beat > 0 && beat_index >= host_pause_beat)) && !in_reset) begin
         host_cmd_valid <= 0;
       end else begin
         host_cmd_valid <= 1;

@@ -46,7 +46,7 @@ package wcj_model_pkg;
   localparam int VALUE_COUNTER = 1;
   localparam int VALUE_STATUS = 2;
   localparam int VALUE_POINTER = 3;
-  localparam int VALUE_MONOTONIC = 4;
+  localparam int VALUE_FORCED = 4;
   localparam int VALUE_RUNS = 5;
   localparam int VALUE_SECTORS = 6;
 
@@ -158,6 +158,7 @@ package wcj_model_pkg;
     int value_kind;
     bit [63:0] value;
     bit must_idle;
+    int unsigned overflows;
     int unsigned write_mark;
     bit enable_seen;
     longint unsigned processed_at;
@@ -187,6 +188,7 @@ package wcj_model_pkg;
       this.header_taken = 0;
       this.header_at = 0;
       this.processed_at = 0;
+      this.overflows = 0;
       this.done = 0;
     endfunction
 
@@ -280,6 +282,14 @@ package wcj_model_pkg;
     burst_t bursts[$];
     write_t writes[int unsigned];
 
+    // Write pieces of each chunk since the index was last known empty, by bucket and tag
+    int unsigned chunk_pieces[int unsigned][int unsigned];
+    bit aging_steady;
+
+    // forced destages that the writes so far must have caused, and may have caused
+    int unsigned forced_floor;
+    int unsigned forced_ceiling;
+
     // backend counts since the last core reset, with a short history for counter reads
     int unsigned runs;
     int unsigned sectors;
@@ -338,6 +348,10 @@ package wcj_model_pkg;
       runs = 0;
       sectors = 0;
       sectors_sent = 0;
+      chunk_pieces.delete();
+      aging_steady = 1;
+      forced_floor = 0;
+      forced_ceiling = 0;
       for (int i = 0; i < 8; i++) begin
         runs_history[i] = 0;
         sectors_history[i] = 0;
@@ -441,6 +455,79 @@ package wcj_model_pkg;
       allocated += c.count;
     endfunction
 
+    // A chunk holds an index entry for certain while one of its sectors has its newest data short of the backend
+    function bit chunk_held(longint unsigned chunk);
+      for (int i = 0; i < 16; i++) begin
+        longint unsigned sector;
+        sector = (chunk << 4) + longint'(i);
+        if (newest.exists(sector) && !(backend_last.exists(sector) && backend_last[sector] == newest[sector])) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Bound the forced destages of one insert by what its bucket may and must hold. A piece
+    // adds at most two entries to its chunk (a split), so a chunk written in p pieces holds at
+    // most 2p - 1, and each forced destage frees one way, so an insert forces at most as many
+    // as it overflows by. Four other chunks still held fill the bucket for certain.
+    function void bucket_insert(wcj_cmd c, longint unsigned chunk, bit certain_possible);
+      int unsigned bucket;
+      int unsigned own;
+      int possible;
+      int held_others;
+      int added;
+      int over;
+      bucket = int'(chunk & 64'h1FF);
+      own = int'(chunk >> 9);
+      possible = 0;
+      held_others = 0;
+      added = 1;
+      if (chunk_pieces.exists(bucket)) begin
+        foreach (chunk_pieces[bucket][tag]) begin
+          possible += (chunk_pieces[bucket][tag] >= 3) ? 4 : int'(2 * chunk_pieces[bucket][tag] - 1);
+          if (tag == own) begin
+            added = 2;
+          end else if (chunk_held((longint'(tag) << 9) | longint'(bucket))) begin
+            held_others++;
+          end
+        end
+      end
+      if (possible > 4) begin
+        possible = 4;
+      end
+      over = possible + added - 4;
+      if (over > 0) begin
+        forced_ceiling += (over < added) ? over : added;
+      end
+      if (certain_possible && held_others >= 4) begin
+        c.overflows++;
+      end
+      chunk_pieces[bucket][own] = (added == 2) ? chunk_pieces[bucket][own] + 1 : 1;
+    endfunction
+
+    // Enter a WRITE into the bucket view. An overflow counts as certain only where no entry of
+    // the journal can be aged or in the gather: enabled with AGE_LIMIT and the 75% mark out of
+    // reach (64 sectors of margin for writes taken before the insert), no change of CTRL or
+    // AGE_LIMIT since the index was empty, and every earlier write answered, so that no bank
+    // is stalled and each earlier forced run has been retired.
+    function void view_write(wcj_cmd c);
+      bit certain_possible;
+      longint unsigned first;
+      longint unsigned last;
+      if (idle_known) begin
+        chunk_pieces.delete();
+        aging_steady = 1;
+      end
+      certain_possible = aging_steady && !fatal && writes_unanswered == 0 && allocated + 64 <= age_limit
+                         && allocated + 64 <= longint'(3 * ring() / 4);
+      first = longint'(c.lba) >> 4;
+      last = (longint'(c.lba) + longint'(c.count) - 1) >> 4;
+      for (longint unsigned chunk = first; chunk <= last; chunk++) begin
+        bucket_insert(c, chunk, certain_possible);
+      end
+    endfunction
+
     // Record a WRITE's sectors as the newest data
     function void take_write(wcj_cmd c);
       write_t record;
@@ -467,7 +554,10 @@ package wcj_model_pkg;
     // Apply an accepted CFG_WR
     function void apply_cfg_write(wcj_cmd c);
       case (c.address)
-        REG_CTRL: enable = c.data[0];
+        REG_CTRL: begin
+          enable = c.data[0];
+          aging_steady = 0;
+        end
         REG_LOG_BASE: begin
           log_base = c.data & 64'hFF_FFFF_F000;
           head = 0;
@@ -480,7 +570,10 @@ package wcj_model_pkg;
           allocated = 0;
           log_map.delete();
         end
-        REG_AGE_LIMIT: age_limit = c.data & 64'hF_FFFF;
+        REG_AGE_LIMIT: begin
+          age_limit = c.data & 64'hF_FFFF;
+          aging_steady = 0;
+        end
         REG_RUN_HOLD: run_hold = c.data & 64'hFFFF;
         default: ;
       endcase
@@ -537,6 +630,7 @@ package wcj_model_pkg;
         case (c.opcode)
           OP_WRITE: begin
             allocate(c);
+            view_write(c);
             take_write(c);
             write_mark++;
             idle_known = 0;
@@ -614,8 +708,8 @@ package wcj_model_pkg;
           c.value = 64'(sectors_history[(now - 4) % 8]);
         end
         REG_FORCED_COUNT: begin
-          c.value_kind = VALUE_MONOTONIC;
-          c.value = forced_seen;
+          c.value_kind = VALUE_FORCED;
+          c.value = (64'(forced_floor) > forced_seen) ? 64'(forced_floor) : forced_seen;
         end
         default: c.value_kind = VALUE_EXACT;
       endcase
@@ -634,7 +728,11 @@ package wcj_model_pkg;
       return allowed[status];
     endfunction
 
-    // Check the value that a CFG_RD returned
+    // Check the value that a CFG_RD returned. Response counters are exact, since the block counts
+    // a response as it is sent and so a CFG_RD sees every response ahead of its own. Run counters
+    // lie between their values at the command's last beat and at its response, because the model
+    // does not know when the register is read. Where no run ends in between, both bounds are
+    // equal and the check is exact; otherwise the bound is all the model can know.
     function void check_register(wcj_cmd c, bit [63:0] got, bit [3:0] status, longint unsigned now);
       string what;
       what = c.name();
@@ -649,34 +747,31 @@ package wcj_model_pkg;
             fail($sformatf("%s returned 0x%0h, beyond the pointer range of LOG_SIZE %0d", what, got, log_size));
           end
         end
+        // WRITE_COUNT, READ_COUNT and ERROR_COUNT, exact
         VALUE_COUNTER: begin
           int kind;
-          int unsigned high;
           kind = int'(c.value[63:32]);
-          high = answered[kind];
-
-          // A non-OK CFG_RD of ERROR_COUNT may count itself
-          if (kind == COUNT_ERRORS && status != ST_OK) begin
-            high++;
-          end
-          if (got < 64'(c.value[31:0]) || got > 64'(high)) begin
-            fail($sformatf("%s returned %0d, expected %0d to %0d", what, got, c.value[31:0], high));
+          if (got != 64'(answered[kind])) begin
+            fail($sformatf("%s returned %0d, expected %0d from the responses ahead of it", what, got, answered[kind]));
           end
         end
+        // RUN_COUNT, exact while no run ends at the backend around the command
         VALUE_RUNS: begin
           if (got < c.value || got > 64'(runs)) begin
             fail($sformatf("%s returned %0d, the backend accepted %0d to %0d runs meanwhile", what, got, c.value, runs));
           end
         end
+        // DESTAGE_COUNT, counted by whole runs, exact while no run ends around the command
         VALUE_SECTORS: begin
-          if (got < c.value || got > 64'(sectors_sent)) begin
-            fail($sformatf("%s returned %0d, the backend accepted %0d to %0d sectors meanwhile", what, got, c.value,
-                           sectors_sent));
+          if (got < c.value || got > 64'(sectors)) begin
+            fail($sformatf("%s returned %0d, the backend accepted runs of %0d to %0d sectors meanwhile", what, got,
+                           c.value, sectors));
           end
         end
-        VALUE_MONOTONIC: begin
-          if (got < c.value || got[63:32] != 0) begin
-            fail($sformatf("%s returned %0d, below the %0d seen before", what, got, c.value));
+        // Exact where the bucket view is, as in a bucket overflowed once by a new tag while nothing ages
+        VALUE_FORCED: begin
+          if (got < c.value || got > 64'(forced_ceiling)) begin
+            fail($sformatf("%s returned %0d, expected %0d to %0d forced destages", what, got, c.value, forced_ceiling));
           end else begin
             forced_seen = got;
           end
@@ -749,6 +844,11 @@ package wcj_model_pkg;
       end
       if (c.opcode == OP_WRITE && c.status == ST_OK && writes_unanswered > 0) begin
         writes_unanswered--;
+      end
+
+      // A certain overflow has had its forced destage once the write is answered
+      if (c.opcode == OP_WRITE && status == ST_OK && aging_steady) begin
+        forced_floor += c.overflows;
       end
       if (status != ST_OK) begin
         answered[COUNT_ERRORS]++;

@@ -215,7 +215,75 @@ module wcj_model_tb;
     expect_errors(errors_before, 0, "WRITE_COUNT equal to the writes answered passes");
     errors_before = errors;
     model.check_register(c, 64'(model.answered[COUNT_WRITES] + 1), ST_OK, 71);
-    expect_errors(errors_before, 1, "WRITE_COUNT above the writes answered is caught");
+    model.check_register(c, 64'(model.answered[COUNT_WRITES] - 1), ST_OK, 71);
+    expect_errors(errors_before, 2, "WRITE_COUNT above or below the writes answered is caught");
+
+    // FORCED_COUNT from the bucket view: four tags fill bank 0 set 0x42, a fifth overflows it
+    model.core_reset();
+    void'(run(config_command(OP_CFG_WR, REG_LOG_SIZE, 12), 80));
+    void'(run(config_command(OP_CFG_WR, REG_AGE_LIMIT, 20'hF_FFFF), 81));
+    void'(run(config_command(OP_CFG_WR, REG_CTRL, 1), 82));
+    for (int k = 1; k <= 4; k++) begin
+      void'(run(command(OP_WRITE, {23'(k), 8'h42, 1'b0, 4'h0}, 1), 82 + k));
+    end
+    c = config_command(OP_CFG_RD, REG_FORCED_COUNT, 0);
+    model.process(c, 90);
+    errors_before = errors;
+    model.check_register(c, 0, ST_OK, 91);
+    expect_errors(errors_before, 0, "FORCED_COUNT 0 with four tags in a bucket passes");
+    errors_before = errors;
+    model.check_register(c, 1, ST_OK, 91);
+    expect_errors(errors_before, 1, "FORCED_COUNT 1 with four tags in a bucket is caught");
+    w1 = command(OP_WRITE, {23'd5, 8'h42, 1'b0, 4'h0}, 1);
+    model.process(w1, 92);
+    expect_true(model.forced_ceiling == 1 && w1.overflows == 1, "a fifth tag overflows the bucket for certain");
+    c = config_command(OP_CFG_RD, REG_FORCED_COUNT, 0);
+    model.process(c, 93);
+    errors_before = errors;
+    model.check_register(c, 1, ST_OK, 94);
+    expect_errors(errors_before, 0, "FORCED_COUNT 1 while the fifth write waits passes");
+    model.answer(w1, ST_OK);
+    c = config_command(OP_CFG_RD, REG_FORCED_COUNT, 0);
+    model.process(c, 95);
+    errors_before = errors;
+    model.check_register(c, 0, ST_OK, 96);
+    model.check_register(c, 3, ST_OK, 96);
+    expect_errors(errors_before, 2, "FORCED_COUNT 0 or 3 after the fifth write's answer is caught");
+    errors_before = errors;
+    model.check_register(c, 1, ST_OK, 96);
+    expect_errors(errors_before, 0, "FORCED_COUNT 1 after the fifth write's answer passes");
+    void'(run(command(OP_WRITE, {23'd6, 8'h43, 1'b0, 4'h0}, 1), 97));
+    c = config_command(OP_CFG_RD, REG_FORCED_COUNT, 0);
+    model.process(c, 98);
+    errors_before = errors;
+    model.check_register(c, 2, ST_OK, 99);
+    expect_errors(errors_before, 1, "FORCED_COUNT 2 after a write to another bucket is caught");
+
+    // RUN_COUNT at a quiet point, exact
+    deliver({23'd1, 8'h42, 1'b0, 4'h0}, 1, w1.serial - 4);
+    for (longint unsigned t = 100; t < 110; t++) begin
+      model.tick(t);
+    end
+    c = config_command(OP_CFG_RD, REG_RUN_COUNT, 0);
+    model.process(c, 110);
+    errors_before = errors;
+    model.check_register(c, 1, ST_OK, 111);
+    expect_errors(errors_before, 0, "RUN_COUNT 1 after one run passes");
+    errors_before = errors;
+    model.check_register(c, 0, ST_OK, 111);
+    model.check_register(c, 2, ST_OK, 111);
+    expect_errors(errors_before, 2, "RUN_COUNT 0 or 2 after one run is caught");
+
+    // DESTAGE_COUNT counts whole runs, so a run's sectors sent before its last beat do not count
+    model.sectors_sent += 3;
+    c = config_command(OP_CFG_RD, REG_DESTAGE_COUNT, 0);
+    model.process(c, 112);
+    errors_before = errors;
+    model.check_register(c, 1, ST_OK, 113);
+    expect_errors(errors_before, 0, "DESTAGE_COUNT 1 after a run of one sector passes");
+    errors_before = errors;
+    model.check_register(c, 4, ST_OK, 113);
+    expect_errors(errors_before, 1, "DESTAGE_COUNT with the sectors of a run still on the backend is caught");
 
     // A fatal journal answers FATAL after the slack
     model.set_fatal(100);
