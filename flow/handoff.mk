@@ -1,22 +1,23 @@
 # Hand-off views of the routed block
 
 HANDOFF_DIR := $(BUILD)/handoff
-# The layout handed off is the ECO's, release 1.2
-HANDOFF_WORK := $(ECO_FLOW)/handoff
-HANDOFF_ODB := $(ECO_FLOW)/final/$(TOP).odb
-HANDOFF_DEF := $(ECO_FLOW)/final/$(TOP).def
-HANDOFF_GDS := $(ECO_FLOW)/final/$(TOP).gds
-HANDOFF_FLOW_CORNERS := $(ECO_FLOW)/final/reports/corners.txt
+# The layout handed off is the flow's, or with ECO=NAME that ECO's
+HANDOFF_LAYOUT := $(if $(ECO),$(ECO_FLOW),$(FLOW_BUILD))
+HANDOFF_WORK := $(HANDOFF_LAYOUT)/handoff
+HANDOFF_ODB := $(HANDOFF_LAYOUT)/final/$(TOP).odb
+HANDOFF_DEF := $(HANDOFF_LAYOUT)/final/$(TOP).def
+HANDOFF_GDS := $(HANDOFF_LAYOUT)/final/$(TOP).gds
+HANDOFF_FLOW_CORNERS := $(HANDOFF_LAYOUT)/final/reports/corners.txt
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func scan_shift mbist
 HANDOFF_SRAM_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 
 # The whole sign-off run of the layout, whose port figures the timing models are held to
-HANDOFF_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_$(ECO)
+HANDOFF_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)$(if $(ECO),_$(ECO))
 
 # The netlist simulations and the IR report write into the checks folder of the final stage
-HANDOFF_CHECKS := $(BUILD)/checks/$(ECO)
+HANDOFF_CHECKS := $(BUILD)/checks/$(if $(ECO),$(ECO),final)
 
 # Signal layers are blocked over the whole block in the abstract, and the supply pins lie on the top layer
 HANDOFF_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6 M7
@@ -169,7 +170,7 @@ $(HANDOFF_WORK)/equiv.pass: $(HANDOFF_NETLIST) flow/handoff/functional.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	tclsh flow/handoff/functional.tcl $< $(EQUIV_SCAN_OUTPUTS) $(HANDOFF_WORK)/$(TOP)_functional.v
 	@$(MAKE) --no-print-directory equiv-file EQUIV_FILE=$(HANDOFF_WORK)/$(TOP)_functional.v EQUIV_FILE_DIR=$(HANDOFF_WORK)/equiv \
-	  BUILD=$(ECO_BUILD) SYNTH_RTL="$(ECO_RTL)" \
+	  $(if $(ECO),BUILD=$(ECO_BUILD) SYNTH_RTL="$(ECO_RTL)") \
 	  > $(HANDOFF_WORK)/equiv.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/equiv.log; \
 	if [ $$status -eq 0 ]; then echo "handoff: equiv: PASS" | tee -a $(HANDOFF_WORK)/equiv.log; \
 	else echo "handoff: equiv: FAIL" | tee -a $(HANDOFF_WORK)/equiv.log; exit 1; fi

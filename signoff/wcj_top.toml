@@ -6,7 +6,7 @@ design = "design.json"
 # within sign-off's time-out of 1,200 s; doubling every time-out gives 2,400 s, twice the slowest run seen
 patience = 2
 
-# Targets of release 1.1: workload power with the SRAMs at their stated power, setup at the slow corner in the
+# Targets of the release: workload power with the SRAMs at their stated power, setup at the slow corner in the
 # functional and MBIST modes (5% of the period), and hold in every mode and corner (the margin that the chip's flat
 # timing can take from the block)
 [[goal]]
