@@ -286,6 +286,12 @@ written to the index. A READ returns, for each covered sector, the data of
 the newest WRITE to that sector whose header came before the READ's header.
 Coverage bits for sectors beyond ``count`` are 0.
 
+A READ with covered sectors is answered only once the data of all of them has
+arrived from the log. When an AXI4 read for it returns an error (RRESP other
+than OKAY), the journal becomes fatal before its header can leave, and the
+READ is answered FATAL with no data beats. An OK header is therefore always
+followed by the data as written.
+
 Backend runs
 ------------
 
@@ -371,7 +377,7 @@ Registers are 64 bits wide and reached by CFG_WR and CFG_RD.
      - RUN_HOLD
      - RW
      - 1024
-     - bits 15:0, cycles that the oldest window entry may wait before its run is released
+     - bits 15:0, cycles that the oldest window entry may wait before its run is released, counted in eighths as described below
    * - 0x07
      - HEAD
      - RO
@@ -434,6 +440,25 @@ in flight and the destage window has room, the journal checks every entry for
 age at least once every 3,600 cycles. ``log_full`` is set while a write waits
 for log space.
 
+TAIL moves forward one log segment at a time. A segment is a 64th of the ring,
+``2^(LOG_SIZE-6)`` sectors. Once the segment that holds TAIL contains no entry
+of the index, TAIL moves to the end of that segment, or only as far as the
+oldest sector that a WRITE in progress still needs (a WRITE needs its sectors
+until its payload is durable and indexed). Before each step the journal waits
+until every READ and every gather transfer from the log that had started when
+the step was decided has its data. It waits for none that start later, however
+many of them pass meanwhile, so freed log space is always reused.
+
+The destage window measures an entry's wait in ticks of one free-running
+counter. It ticks once every ``P = ceil(RUN_HOLD/8)`` cycles, and every cycle
+while RUN_HOLD is 8 or less (``P`` is then 1). A run that starts at the entry
+is released after the ninth tick since the entry entered the window, between
+``8P + 1`` and ``9P`` cycles after it entered. RUN_HOLD therefore bounds the
+wait to within 9/8 of its value, and not exactly. While the gather buffer has
+room, ``be_ready`` is high and no other run is released in the meantime, the
+run's header beat leaves on the backend stream at most ``9P + 12`` cycles
+after the entry entered the window (1,164 cycles at the reset value of 1024).
+
 The counters are cleared by a core reset and wrap at ``2^32``. WRITE_COUNT,
 READ_COUNT and ERROR_COUNT count a response as it is sent, so a CFG_RD sees
 every response ahead of its own. RUN_COUNT and DESTAGE_COUNT count a run when
@@ -470,7 +495,9 @@ Requests that meet
    * - MBIST start during traffic or with data held
      - refused; ``MBIST_STATUS.refused`` is set (the rule is under Test access port)
    * - AXI4 error response
-     - the journal becomes fatal: every pending and later command is answered FATAL until a core reset
+     - the journal becomes fatal: every pending and later command is answered FATAL until a core reset, a READ whose data was being read included; a READ whose OK header has left already had all its data and is sent in full
+   * - back-to-back READs while a destage run retires its entries from the same index bank
+     - lookups take the bank ahead of retires, but at most four READs are in flight, so the bank has free cycles and each retire waits at most 32 cycles; READs never hold destage, log reuse or a later WRITE without bound, and a WRITE is never passed by a later READ in the bank
 
 Where two destage runs are ready, the order of the runs on the backend is
 free, subject to the rule that a newer write to a sector leaves later.
