@@ -149,9 +149,14 @@ foreach iterm $sram_clocks {
   }
 
   # Try each of them, and keep the one with the fewest registers outside
+  # The port's own net is left out: the buffer would hang on the port's driver at the end of a long wire.
   set level $first_free
   set best ""
   foreach net [lrange $path $first_free end] {
+    if {[llength [$net getBTerms]]} {
+      incr level
+      continue
+    }
     $buffer_input connect $net
     estimate_parasitics -placement
     set fast_arrival [rising_arrival [get_pins $clock_pin] fast]

@@ -61,8 +61,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
 
   # Repair each net: a larger buffer while one is left, else a repeater halfway to the loads that it takes over
-  # (the far half of a largest buffer's loads, or every load of a logic cell). The repeater splits the wire, whose
-  # own delay sets the slew of a long net with few loads; placed at the loads, it would leave that wire on its input.
+  # (the far half of a largest buffer's loads, or every load of a logic cell or of a buffer with one load). The
+  # repeater splits the wire, whose own delay sets the slew of a long net with few loads; placed at the loads, it
+  # would leave that wire on its input.
   set changed {}
   set index 0
   dict for {net worst} $slow {
@@ -114,7 +115,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       lassign [$iterm getAvgXY] found x y
       list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm
     }]]
-    if {$position >= 0} {
+    if {$position >= 0 && [llength $moved] > 1} {
       set moved [lrange $moved 0 [expr {[llength $moved] / 2 - 1}]]
     }
     set name "eco_${round}_buffer_$index"
