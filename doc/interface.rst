@@ -451,10 +451,11 @@ many of them pass meanwhile, so freed log space is always reused.
 
 The destage window measures an entry's wait in ticks of one free-running
 counter. It ticks once every ``P = ceil(RUN_HOLD/8)`` cycles, and every cycle
-while RUN_HOLD is 8 or less (``P`` is then 1). A run that starts at the entry
-is released after the ninth tick since the entry entered the window, between
-``8P + 1`` and ``9P`` cycles after it entered. RUN_HOLD therefore bounds the
-wait to within 9/8 of its value, and not exactly. While the gather buffer has
+while RUN_HOLD is 8 or less (``P`` is then 1). An entry expires at the ninth
+tick after it entered the window (the cycle in which the window writes it),
+which comes between ``8P + 1`` and ``9P`` cycles after it entered, and a run
+that starts at the entry is then released. RUN_HOLD therefore bounds the wait
+to within 9/8 of its value, and not exactly. While the gather buffer has
 room, ``be_ready`` is high and no other run is released in the meantime, the
 run's header beat leaves on the backend stream at most ``9P + 12`` cycles
 after the entry entered the window (1,164 cycles at the reset value of 1024).
