@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include model/model.mk
 include tb/bench.mk
+include tb/unit/destage.mk
 include flow/flow.mk
 include flow/eco.mk
 include tools/checks.mk
@@ -30,7 +31,7 @@ check-slack: final
 
 # Continuous integration: every step runs, and the last line counts them
 ROUTED_DEF := $(BUILD)/$(TOP)/final/$(TOP).def
-CI_STEPS := function route gds check-names check-slack check-floorplan check-targets scan-sim mbist-sim mbist-fault \
+CI_STEPS := function unit-window route gds check-names check-slack check-floorplan check-targets scan-sim mbist-sim mbist-fault \
   early xcheck equiv
 .PHONY: ci
 ci:

@@ -12,9 +12,10 @@ WINDOW_UNIT_FILES := rtl/wcj_pkg.sv rtl/wcj_clock_gate.sv rtl/wcj_age_scan.sv rt
 GATHER_UNIT_FILES := rtl/wcj_pkg.sv rtl/sram_models/fakeram_256x128.sv rtl/wcj_sram_256x128.sv \
   rtl/wcj_axi_read_arb.sv rtl/wcj_gather.sv tb/unit/gather_tb.sv
 
-# Window runs at each depth and seed: a short and a long hold, and many
-# changes, which reach candidates held in the scanner
-WINDOW_UNIT_RUNS := hold600:+hold=600 hold5000:+hold=5000 changes:+hold=600,+change=20
+# Window runs at each depth and seed: a short and a long hold, many changes,
+# which reach candidates held in the scanner, and the release bound of lone
+# entries at RUN_HOLD 0, 8, 9, 64, 100 and 1024
+WINDOW_UNIT_RUNS := hold600:+hold=600 hold5000:+hold=5000 changes:+hold=600,+change=20 holdbound:+holdbound=1
 
 # Gather runs: plain traffic, many changes, a fast backend, one-sector runs
 # of aged sectors that must reach the throughput target, and AXI4 errors
@@ -49,9 +50,10 @@ unit-window: $(foreach depth,$(DESTAGE_DEPTHS),$(DESTAGE_DIR)/window$(depth)/Vwi
 	  log=$(DESTAGE_DIR)/window$$depth/seed$$seed-$$name.log; \
 	  echo "window, depth $$depth, seed $$seed, $$name"; \
 	  $(DESTAGE_DIR)/window$$depth/Vwindow_tb +seed=$$seed $$args > $$log 2>&1; \
-	  grep -E "^  [0-9]+ (cycles|runs)" $$log; \
+	  grep -E "^  ([0-9]+ (cycles|runs)|hold [0-9]+, P )" $$log; \
 	  grep -qx "UNIT PASS" $$log || { tail -25 $$log; echo "UNIT FAIL"; exit 1; }; \
-	done; done; done
+	done; done; done; \
+	echo "UNIT PASS"
 
 unit-gather: $(DESTAGE_DIR)/gather/Vgather_tb
 	@for run in $(GATHER_UNIT_RUNS); do \

@@ -12,6 +12,14 @@ module window_tb;
   localparam int HOLD_STEPS = 9;
   localparam int FORCE_BOUND = 1000;
 
+  // Hold-bound run: RUN_HOLD values and the cycles from the ninth tick to
+  // the run's first member. The latency was measured in this bench as seven
+  // cycles (one to see age 9, then search compare, pick, walk start, read,
+  // check and emit), so a lone entry's first member comes between 8P + 8 and
+  // 9P + 7 cycles after its insert.
+  localparam int BOUND_HOLDS [6] = '{0, 8, 9, 64, 100, 1024};
+  localparam int RELEASE_LATENCY = 7;
+
   // test knobs
   int cycles = 40000;
   int seed = 1;
@@ -22,6 +30,8 @@ module window_tb;
   int age_limit_cfg = 300;
   int drain_limit = 200000;
   int trace_cycles = 0;
+  bit hold_bound_run = 1'b0;
+  int bound_entries = 6;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -83,8 +93,7 @@ module window_tb;
     .offer_valid(offer_valid),
     .offer_ready(offer_ready),
     .offer(offer),
-    .offer_force(offer_force),
-    .forced(forced)
+    .offer_force(offer_force)
   );
 
   wcj_window #(
@@ -105,7 +114,8 @@ module window_tb;
     .member_valid(member_valid),
     .member_ready(member_ready),
     .member(member),
-    .empty(empty)
+    .empty(empty),
+    .forced_new(forced)
   );
 
   // index model: extents never overlap, and an extent moves to another way
@@ -180,6 +190,15 @@ module window_tb;
   // scan responses
   int scan_due [2];
   logic [SET_W-1:0] scan_due_set [2];
+
+  // hold-bound run: one scan request let through at a time, and the
+  // cycles of the insert, the first tick after it and the release
+  bit [1:0] scan_pulse = '0;
+  int ticks_seen = 0;
+  int last_tick = -1;
+  int bound_insert = -1;
+  int bound_first_tick = -1;
+  int bound_release = -1;
 
   function automatic int loc_index(loc_t loc);
     return int'(loc);
@@ -436,8 +455,16 @@ module window_tb;
     logic [1:0] next_change_valid;
     change_t [1:0] next_change;
     bit [1:0] bank_busy;
+    bit inserted;
 
     check_window();
+    if (u_window.tick) begin
+      ticks_seen++;
+      last_tick = cycle;
+      if (bound_insert >= 0 && bound_first_tick < 0 && cycle > bound_insert) begin
+        bound_first_tick = cycle;
+      end
+    end
     if (cycle < trace_cycles) begin
       $display("  trace %0d: scan %b/%b rsp %b scanner %0d offer %b/%b window %0d member %b/%b occupied %b live %b", cycle, scan_valid, scan_ready, scan_rsp_valid, u_scan.state, offer_valid, offer_ready, u_window.state, member_valid, member_ready, u_window.occupied, u_window.live);
     end
@@ -456,6 +483,11 @@ module window_tb;
           pending_q[k].killed = 1'b1;
         end
       end
+    end
+
+    // first member offered after the hold-bound entry went in
+    if (hold_bound_run && member_valid && member.first && bound_insert >= 0 && bound_release < 0) begin
+      bound_release = cycle;
     end
 
     // member taken by the gather model
@@ -603,6 +635,7 @@ module window_tb;
     apply_kills(change_d1, change_info_d1);
 
     // shift cycle of pending offers
+    inserted = 1'b0;
     while (pending_q.size() > 0 && pending_q[0].accept_cycle <= cycle - 2) begin
       pending_t p;
       p = pending_q.pop_front();
@@ -612,9 +645,20 @@ module window_tb;
         end
         window_in[p.id] = cycle;
         window_loc[p.id] = p.loc;
+        inserted = 1'b1;
       end
       if (p.forced_offer && !p.killed && !p.held && window_in.exists(p.id) && !forced_at.exists(p.id)) begin
         forced_at[p.id] = cycle;
+      end
+    end
+
+    // the insert is two cycles after the offer handshake
+    if (hold_bound_run) begin
+      if (inserted != u_window.insert_go) begin
+        fail($sformatf("window insert %0d, offer handshake two cycles before %0d", u_window.insert_go, inserted));
+      end
+      if (inserted) begin
+        bound_insert = cycle;
       end
     end
 
@@ -750,7 +794,8 @@ module window_tb;
       end
       scan_rsp[b] <= rsp;
       scan_rsp_valid[b] <= scan_due[b] == cycle + 1;
-      scan_ready[b] <= $urandom_range(0, 3) != 0;
+      scan_ready[b] <= hold_bound_run ? scan_pulse[b] : ($urandom_range(0, 3) != 0);
+      scan_pulse[b] = 1'b0;
     end
 
     // force a full bucket now and then
@@ -772,7 +817,7 @@ module window_tb;
     end
 
     // gather model readiness
-    member_ready <= gather_in_run || (GATHER_MEMBERS - gather_count >= RUN_MAX);
+    member_ready <= hold_bound_run || gather_in_run || (GATHER_MEMBERS - gather_count >= RUN_MAX);
 
     // the log head moves on
     if (cycle % 2 == 0) begin
@@ -802,16 +847,171 @@ module window_tb;
     end
   end
 
+  // Wait for a number of age ticks of the window
+  task automatic wait_ticks(int count);
+    int target;
+    target = ticks_seen + count;
+    while (ticks_seen < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Release bound of RUN_HOLD: one lone entry at a time, with the gather
+  // always ready. Each entry goes in at a chosen distance from the next tick
+  // (1 to P cycles), so that both ends of the bound are reached. The run
+  // must be released between 8P + 1 and 9P cycles after the insert, plus the
+  // fixed latency from the ninth tick to the first member.
+  task automatic hold_bound();
+    int latency;
+    int serial;
+    latency = -1;
+    serial = 0;
+    foreach (BOUND_HOLDS[h]) begin
+      int period;
+      int low;
+      int high;
+      int shortest;
+      int longest;
+      bit first_phase;
+      bit last_phase;
+      period = (BOUND_HOLDS[h] <= 8) ? 1 : (BOUND_HOLDS[h] + 7) / 8;
+      low = 8 * period + 1 + RELEASE_LATENCY;
+      high = 9 * period + RELEASE_LATENCY;
+      shortest = -1;
+      longest = -1;
+      first_phase = 1'b0;
+      last_phase = 1'b0;
+
+      // Change the hold time with the window empty, then let the counter
+      // reload with the new period
+      run_hold = 16'(BOUND_HOLDS[h]);
+      hold = BOUND_HOLDS[h];
+      wait_ticks(2);
+
+      for (int k = 0; k < bound_entries; k++) begin
+        int phase;
+        int start;
+        int timeout;
+        int bank;
+        int set;
+        int wait_cycles;
+        int reached;
+
+        // Wait until the window, the gather and the scanner are quiet
+        timeout = cycle + 2000;
+        while (!(window_in.num() == 0 && empty && pending_q.size() == 0 && !offer_valid && gather_count == 0
+                 && run_release.size() == 0 && retire_q.size() == 0 && scan_valid != '0) && cycle < timeout) begin
+          @(negedge clk);
+        end
+        if (cycle >= timeout) begin
+          fail($sformatf("hold %0d entry %0d: window or gather not quiet", BOUND_HOLDS[h], k));
+          return;
+        end
+
+        // Place the insert at the chosen distance from the next tick
+        phase = 1 + (k * (period - 1) + (bound_entries - 1) / 2) / (bound_entries - 1);
+        start = cycle;
+        if (latency >= 0) begin
+          int insert_cycle;
+          insert_cycle = cycle + latency;
+          while ((insert_cycle + phase - last_tick) % period != 0) begin
+            insert_cycle++;
+          end
+          start = insert_cycle - latency;
+          while (cycle < start) begin
+            @(negedge clk);
+          end
+        end
+
+        // Put one aged extent in the bucket that the scanner asks for, and let
+        // that request through
+        bank = scan_valid[1] ? 1 : 0;
+        set = int'(scan_set[bank]);
+        serial++;
+        new_version(bank, set, 0, TAG_W'(serial), 0, 3, head[PTR_W-1:0] - PTR_W'(1000));
+        scan_pulse[bank] = 1'b1;
+        bound_insert = -1;
+        bound_first_tick = -1;
+        bound_release = -1;
+
+        // Wait for the insert, then for the release
+        timeout = start + 100;
+        while (bound_insert < 0 && cycle < timeout) begin
+          @(negedge clk);
+        end
+        if (bound_insert < 0) begin
+          fail($sformatf("hold %0d entry %0d: the offer was not inserted", BOUND_HOLDS[h], k));
+          return;
+        end
+        if (latency < 0) begin
+          latency = bound_insert - start;
+        end
+        timeout = bound_insert + high + 2 * period + 50;
+        while (bound_release < 0 && cycle < timeout) begin
+          @(negedge clk);
+        end
+        reached = bound_first_tick - bound_insert;
+        if (bound_release < 0) begin
+          fail($sformatf("hold %0d entry %0d: not released %0d cycles after its insert, bound %0d to %0d",
+                         BOUND_HOLDS[h], k, cycle - bound_insert, low, high));
+          return;
+        end
+
+        // Check the release against the bound
+        wait_cycles = bound_release - bound_insert;
+        $display("    hold %0d entry %0d: insert at cycle %0d, first tick %0d cycles later, released after %0d cycles",
+                 BOUND_HOLDS[h], k, bound_insert, reached, wait_cycles);
+        if (wait_cycles < low || wait_cycles > high) begin
+          fail($sformatf("hold %0d entry %0d: released %0d cycles after its insert, bound %0d to %0d",
+                         BOUND_HOLDS[h], k, wait_cycles, low, high));
+        end
+        if (shortest < 0 || wait_cycles < shortest) begin
+          shortest = wait_cycles;
+        end
+        if (wait_cycles > longest) begin
+          longest = wait_cycles;
+        end
+        first_phase |= reached == 1;
+        last_phase |= reached == period;
+      end
+
+      $display("  hold %0d, P %0d: %0d entries released %0d to %0d cycles after insert, bound %0d to %0d",
+               BOUND_HOLDS[h], period, bound_entries, shortest, longest, low, high);
+
+      // Both ends of the tick phase must have been tried
+      if (!first_phase || !last_phase) begin
+        fail($sformatf("hold %0d: inserts missed a tick phase end (1 %0d, P %0d)", BOUND_HOLDS[h], first_phase, last_phase));
+      end
+    end
+  endtask
+
   initial begin
     bit drained;
+    int drain_end;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("hold=%d", hold));
     void'($value$plusargs("change=%d", change_percent));
     void'($value$plusargs("force=%d", force_percent));
     void'($value$plusargs("trace=%d", trace_cycles));
+    void'($value$plusargs("holdbound=%d", hold_bound_run));
+    void'($value$plusargs("entries=%d", bound_entries));
+    if (hold_bound_run && bound_entries < 2) begin
+      fail("the release bound needs two entries a value at least, for both tick phase ends");
+      bound_entries = 2;
+    end
+    if (hold_bound_run) begin
+      change_percent = 0;
+      create_percent = 0;
+      force_percent = 0;
+      drain_limit = 5000;
+    end
     void'($urandom(seed));
-    $display("window unit bench: depth %0d, seed %0d, %0d cycles, hold %0d", DEPTH, seed, cycles, hold);
+    if (hold_bound_run) begin
+      $display("window unit bench: depth %0d, seed %0d, release bound of RUN_HOLD, %0d entries a value", DEPTH, seed, bound_entries);
+    end else begin
+      $display("window unit bench: depth %0d, seed %0d, %0d cycles, hold %0d", DEPTH, seed, cycles, hold);
+    end
 
     for (int b = 0; b < 2; b++) begin
       next_seq[b] = '0;
@@ -860,17 +1060,22 @@ module window_tb;
     rst <= 1'b0;
     running = 1'b1;
 
-    // traffic, then a drain with the journal disabled
-    while (cycle < cycles) begin
-      @(negedge clk);
-      if (cycle % 10000 == 0) begin
-        $display("  cycle %0d: %0d runs, %0d members, %0d forced, longest wait %0d", cycle, runs_seen, members_seen, forced_seen, longest_wait);
+    // traffic or the hold bound, then a drain with the journal disabled
+    if (hold_bound_run) begin
+      hold_bound();
+    end else begin
+      while (cycle < cycles) begin
+        @(negedge clk);
+        if (cycle % 10000 == 0) begin
+          $display("  cycle %0d: %0d runs, %0d members, %0d forced, longest wait %0d", cycle, runs_seen, members_seen, forced_seen, longest_wait);
+        end
       end
     end
     $display("  draining with the journal disabled");
     enable = 1'b0;
     drained = 1'b0;
-    while (!drained && cycle < cycles + drain_limit) begin
+    drain_end = cycle + drain_limit;
+    while (!drained && cycle < drain_end) begin
       bit index_empty;
       @(negedge clk);
       index_empty = 1'b1;
