@@ -37,6 +37,7 @@
   "bench": {
     "top": "wcj_tb",
     "files": [
+      "tb/sram_models/wcj_macro_clear_pkg.sv",
       "tb/wcj_model.sv",
       "tb/wcj_bench_pkg.sv",
       "tb/wcj_host_agent.sv",
@@ -55,11 +56,11 @@
       "+test=disable",
       "+test=mbist",
       "+test=reset",
-      "+test=stress",
+      "+test=stress,random +seeds=31:188:192:260:342:368:596:2:11:13:14:21:22:40:48",
       "+test=review",
       "+test=window",
-      "+test=log",
-      "+test=hazard"
+      "+test=log,tail",
+      "+test=hazard,cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,4 @@
-# Modes, scan, crossings, macros and allowances of wcj_top, shared by the release and its ECO
+# Modes, scan, crossings, macros and allowances of wcj_top, shared by the release and any ECO
 
 [[mode]]
 name = "func"
@@ -44,19 +44,21 @@ from = ["u_append.u_stage*.bist_fail", "u_bank*.u_way*.bist_fail", "u_gather.g_r
 reason = "each status bit crosses through its own two-stage synchroniser and is stable once done is set, before the TAP captures it"
 
 # SRAM views without power, written by 'make sram-liberty', so that each macro counts at exactly its stated power
+# The models behave as those under rtl/sram_models and can also clear one word when the testbench asks, so that the
+# MBIST run sees every macro written and read by the March, in RTL and in the netlists
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/sram_models/fakeram_256x128.sv"]
+model = ["tb/sram_models/fakeram_256x128.sv"]
 lib = { slow = "$build/sram_liberty/fakeram_256x128.lib", typical = "$build/sram_liberty/fakeram_256x128.lib", fast = "$build/sram_liberty/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/sram_models/fakeram_256x64.sv"]
+model = ["tb/sram_models/fakeram_256x64.sv"]
 lib = { slow = "$build/sram_liberty/fakeram_256x64.lib", typical = "$build/sram_liberty/fakeram_256x64.lib", fast = "$build/sram_liberty/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/sram_models/fakeram7_64x256.sv"]
+model = ["tb/sram_models/fakeram7_64x256.sv"]
 lib = { slow = "$build/sram_liberty/fakeram7_64x256.lib", typical = "$build/sram_liberty/fakeram7_64x256.lib", fast = "$build/sram_liberty/fakeram7_64x256.lib" }
 
 # Outputs that the specification fixes

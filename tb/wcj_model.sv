@@ -49,6 +49,11 @@ package wcj_model_pkg;
   localparam int VALUE_FORCED = 4;
   localparam int VALUE_RUNS = 5;
   localparam int VALUE_SECTORS = 6;
+  localparam int VALUE_TAIL = 7;
+
+  // Cycles without an AXI4 transaction or a backend beat after which the tail has settled: it
+  // moves one segment about every 8 cycles, so 64 segments take about 512
+  localparam int TAIL_QUIET_CYCLES = 1024;
 
   // kinds of counter
   localparam int COUNT_WRITES = 0;
@@ -161,6 +166,9 @@ package wcj_model_pkg;
     int unsigned overflows;
     int unsigned write_mark;
     bit enable_seen;
+    bit tail_settled;
+    int unsigned runs_seen;
+    longint unsigned allocated_seen;
     longint unsigned processed_at;
 
     bit header_taken;
@@ -189,6 +197,7 @@ package wcj_model_pkg;
       this.header_at = 0;
       this.processed_at = 0;
       this.overflows = 0;
+      this.tail_settled = 0;
       this.done = 0;
     endfunction
 
@@ -227,6 +236,7 @@ package wcj_model_pkg;
   typedef struct {
     bit [35:0] lba;
     int unsigned serial;
+    bit [20:0] pointer;
     bit durable;
     bit issued;
     bit previous;
@@ -270,6 +280,9 @@ package wcj_model_pkg;
     int unsigned write_mark;
     int unsigned unanswered;
     int unsigned writes_unanswered;
+    int unsigned data_unanswered;
+    longint unsigned port_active_at;
+    longint unsigned data_header_at;
     int unsigned answered[3];
     int axi_outstanding;
 
@@ -337,6 +350,9 @@ package wcj_model_pkg;
       write_mark = 0;
       unanswered = 0;
       writes_unanswered = 0;
+      data_unanswered = 0;
+      port_active_at = 0;
+      data_header_at = 0;
       answered[COUNT_WRITES] = 0;
       answered[COUNT_READS] = 0;
       answered[COUNT_ERRORS] = 0;
@@ -432,6 +448,7 @@ package wcj_model_pkg;
         end
         slot.lba = c.lba + 36'(i);
         slot.serial = c.serial;
+        slot.pointer = (head + 21'(i)) & pointer_mask();
         slot.durable = 0;
         slot.issued = 0;
         log_map[first + longint'(i)] = slot;
@@ -635,8 +652,10 @@ package wcj_model_pkg;
             write_mark++;
             idle_known = 0;
             writes_unanswered++;
+            data_unanswered++;
           end
           OP_READ: begin
+            data_unanswered++;
             for (int i = 0; i < 8; i++) begin
               longint unsigned sector;
               sector = longint'(c.lba) + longint'(i);
@@ -660,7 +679,8 @@ package wcj_model_pkg;
       quiet_before = (unanswered == 0);
       c.value_kind = VALUE_EXACT;
       c.value = 0;
-      c.must_idle = idle_known;
+      // The journal is idle only once every READ and WRITE ahead has been answered
+      c.must_idle = idle_known && data_unanswered == 0;
       case (c.address)
         REG_ID: c.value = ID_VALUE;
         REG_CTRL: c.value = {63'b0, enable};
@@ -684,7 +704,10 @@ package wcj_model_pkg;
         REG_TAIL: begin
           c.value = 64'(head);
           if (!idle_known || fatal) begin
-            c.value_kind = VALUE_POINTER;
+            c.value_kind = VALUE_TAIL;
+            c.tail_settled = !fatal && data_unanswered == 0 && now >= port_active_at + longint'(TAIL_QUIET_CYCLES);
+            c.runs_seen = runs;
+            c.allocated_seen = allocated;
           end
         end
         REG_WRITE_COUNT: begin
@@ -777,8 +800,93 @@ package wcj_model_pkg;
           end
         end
         VALUE_STATUS: check_status_register(c, got, now);
+        VALUE_TAIL: check_tail(c, got);
         default: ;
       endcase
+    endfunction
+
+    // A log sector is in use while its write is the newest of its LBA and has not reached the backend
+    function bit sector_in_use(slot_t slot);
+      return newest.exists(slot.lba) && newest[slot.lba] == slot.serial && !backend_has(slot.lba, slot.serial);
+    endfunction
+
+    // Check TAIL against the sectors in use, counted back from HEAD as it was at the CFG_RD. TAIL
+    // never passes a sector in use. Once no READ or WRITE is in flight and the AXI4 and backend
+    // ports have been quiet for TAIL_QUIET_CYCLES, with no write or run until the answer, TAIL
+    // equals HEAD when no sector is in use, and otherwise lies in the segment of the oldest
+    // sector in use, at or before it, because the tail moves by whole segments up to the head.
+    function void check_tail(wcj_cmd c, bit [63:0] got);
+      bit [20:0] mask;
+      bit [20:0] head_then;
+      bit [20:0] oldest;
+      bit [20:0] segment_start;
+      longint unsigned tail_back;
+      longint unsigned oldest_back;
+      longint unsigned limit_back;
+      bit any;
+      string what;
+      what = c.name();
+      mask = pointer_mask();
+      if (got > 64'(mask)) begin
+        fail($sformatf("%s returned 0x%0h, beyond the pointer range of LOG_SIZE %0d", what, got, log_size));
+        return;
+      end
+      if (fatal) begin
+        return;
+      end
+      head_then = c.value[20:0];
+
+      // Find the oldest sector in use that was allocated before the CFG_RD
+      any = 0;
+      oldest = 0;
+      oldest_back = 0;
+      foreach (log_map[sector]) begin
+        longint unsigned back;
+        if (!sector_in_use(log_map[sector])) begin
+          continue;
+        end
+        back = longint'((head_then - log_map[sector].pointer) & mask);
+        if (back == 0 || back > longint'(ring())) begin
+          continue;
+        end
+        if (!any || back > oldest_back) begin
+          any = 1;
+          oldest = log_map[sector].pointer;
+          oldest_back = back;
+        end
+      end
+
+      // Never past a sector in use, never a ring behind HEAD, and ahead of HEAD only by later writes
+      tail_back = longint'((head_then - 21'(got)) & mask);
+      if (tail_back > longint'(ring())) begin
+        if (any || longint'((21'(got) - head_then) & mask) > allocated - c.allocated_seen) begin
+          fail($sformatf("%s returned 0x%0h, outside the ring behind HEAD 0x%0h", what, got, head_then));
+        end
+        return;
+      end
+      if (any && tail_back < oldest_back) begin
+        fail($sformatf("%s returned 0x%0h, past log sector 0x%0h, which is still in use (HEAD 0x%0h)", what, got,
+                       oldest, head_then));
+        return;
+      end
+
+      // Once settled, at most the rest of the oldest sector's segment behind it
+      if (!c.tail_settled || runs != c.runs_seen || write_mark != c.write_mark) begin
+        return;
+      end
+      if (!any) begin
+        if (21'(got) != head_then) begin
+          fail($sformatf("%s returned 0x%0h, expected 0x%0h: no log sector is in use and the ports have been quiet for %0d cycles",
+                         what, got, head_then, TAIL_QUIET_CYCLES));
+        end
+        return;
+      end
+      segment_start = oldest & ~21'(segment() - 1);
+      limit_back = longint'((head_then - segment_start) & mask);
+      if (tail_back > limit_back) begin
+        fail($sformatf("%s returned 0x%0h, expected 0x%0h to 0x%0h: the oldest log sector in use is 0x%0h and the ports have been quiet for %0d cycles",
+                       what, got, segment_start, oldest, oldest, TAIL_QUIET_CYCLES));
+      end
     endfunction
 
     function void check_status_register(wcj_cmd c, bit [63:0] got, longint unsigned now);
@@ -796,10 +904,11 @@ package wcj_model_pkg;
       if (!fatal && got[1]) begin
         fail($sformatf("%s shows fatal with no AXI4 error", what));
       end
-      if (c.must_idle && !got[0]) begin
+      // A READ or WRITE taken after the CFG_RD may be in flight when STATUS is read
+      if (c.must_idle && data_header_at < c.processed_at && !got[0]) begin
         fail($sformatf("%s shows busy in a journal that was idle and has taken no write since", what));
       end
-      if (c.must_idle && got[3]) begin
+      if (c.must_idle && data_header_at < c.processed_at && got[3]) begin
         fail($sformatf("%s shows log_full in an idle journal", what));
       end
       if (got[0] && !fatal && write_mark == c.write_mark) begin
@@ -844,6 +953,9 @@ package wcj_model_pkg;
       end
       if (c.opcode == OP_WRITE && c.status == ST_OK && writes_unanswered > 0) begin
         writes_unanswered--;
+      end
+      if ((c.opcode == OP_WRITE || c.opcode == OP_READ) && c.status == ST_OK && data_unanswered > 0) begin
+        data_unanswered--;
       end
 
       // A certain overflow has had its forced destage once the write is answered

@@ -44,6 +44,7 @@ module wcj_tb;
   logic axi_rvalid;
   logic axi_rready;
   logic [255:0] axi_rdata;
+  logic [255:0] memory_rdata;
   logic axi_rlast;
   logic [1:0] axi_rresp;
   logic axi_rid;
@@ -142,7 +143,7 @@ module wcj_tb;
     .axi_arid(axi_arid),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
-    .axi_rdata(axi_rdata),
+    .axi_rdata(memory_rdata),
     .axi_rlast(axi_rlast),
     .axi_rresp(axi_rresp),
     .axi_rid(axi_rid)
@@ -304,6 +305,99 @@ module wcj_tb;
     $display("STATE command beats %0d, response beats %0d, backend beats %0d, runs %0d", cmd_beats, rsp_beats, be_beats,
              model.stat_runs);
   endfunction
+
+  // Note the last cycle with an AXI4 transaction open or a beat offered on the AXI4 or backend ports
+  always @(posedge clk) begin : port_activity
+    if (!rst_n || model.axi_outstanding != 0 || axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_bvalid === 1'b1
+        || axi_arvalid === 1'b1 || axi_rvalid === 1'b1 || be_valid === 1'b1) begin
+      model.port_active_at = cycle;
+    end
+  end
+
+  // Note the last cycle in which the block took the header of a READ or WRITE
+  bit header_next = 1;
+
+  always @(posedge clk) begin : header_watch
+    if (!rst_n) begin
+      header_next = 1;
+    end else if (host_cmd_valid === 1'b1 && host_cmd_ready === 1'b1) begin
+      if (header_next && host_cmd_data[3:0] inside {OP_WRITE, OP_READ}) begin
+        model.data_header_at = cycle;
+      end
+      header_next = host_cmd_last;
+    end
+  end
+
+  // Count read addresses of host reads
+  longint unsigned host_ar_count = 0;
+
+  always @(posedge clk) begin : host_ar
+    if (axi_arvalid === 1'b1 && axi_arready && axi_arid === 1'b0) begin
+      host_ar_count++;
+    end
+  end
+
+  // Liveness bounds. A command that has become the oldest unanswered one, and a journal whose
+  // enable has been cleared, wait at most for what the specification lets the journal wait on:
+  // two passes of the age scan (3,600 cycles each), a bank's repeated forced request (2,048),
+  // twice nine eighths of RUN_HOLD in the window, four AXI4 latencies, two 129-beat responses,
+  // the tail's walk over 64 segments (512), and the backend taking every sector held in the
+  // journal plus what may stand ahead of them: the gather ring (64 sectors), one run being
+  // released (32) and the read assembly ring (16). Each such sector costs 17 backend beats
+  // (data and a run header at worst) or 16 R beats, whichever is slower at the ready rates
+  // allowed, and 8 cycles of release and retire. 2,000 cycles cover the polling and registers.
+  int bound_be_pct = 100;
+  int bound_r_pct = 100;
+  int bound_rsp_pct = 100;
+  int bound_latency = 150;
+  int bound_hold = 1024;
+
+  function automatic longint unsigned liveness_bound(int held);
+    longint unsigned per_sector;
+    longint unsigned backend;
+    longint unsigned reads;
+    backend = 17 * 100 / longint'(bound_be_pct);
+    reads = 16 * 100 / longint'(bound_r_pct);
+    per_sector = ((backend > reads) ? backend : reads) + 8;
+    return 2 * 3600 + 2048 + 2 * (9 * longint'(bound_hold) / 8) + 4 * longint'(bound_latency)
+           + 2 * 129 * 100 / longint'(bound_rsp_pct) + 512 + 2000 + (longint'(held) + 64 + 32 + 16) * per_sector;
+  endfunction
+
+  // Fail when the oldest unanswered command waits longer than its bound. Its wait starts when it
+  // becomes the oldest: at its first offer, or at the response of the command ahead of it.
+  // Cycles in which the test pauses the backend do not count.
+  bit liveness_on = 0;
+  bit backend_paused = 0;
+  wcj_cmd oldest_watched = null;
+  longint unsigned oldest_waited = 0;
+  longint unsigned oldest_bound = 0;
+  bit oldest_reported = 0;
+
+  always @(posedge clk) begin : response_watch
+    wcj_cmd oldest;
+    oldest = null;
+    if (answer_queue.size() > 0) begin
+      oldest = answer_queue[0];
+    end else if (u_host.current != null) begin
+      oldest = u_host.current;
+    end else if (send_queue.size() > 0) begin
+      oldest = send_queue[0];
+    end
+    if (oldest != oldest_watched || !liveness_on) begin
+      oldest_watched = oldest;
+      oldest_waited = 0;
+      oldest_bound = liveness_bound(model.held_sectors());
+      oldest_reported = 0;
+    end else if (oldest != null && !backend_paused) begin
+      oldest_waited++;
+      if (oldest_waited > oldest_bound && !oldest_reported) begin
+        fail($sformatf("%s has waited %0d cycles as the oldest command without a response, over the bound of %0d",
+                       oldest.name(), oldest_waited, oldest_bound));
+        dump_state();
+        oldest_reported = 1;
+      end
+    end
+  end
 
   // Host stimulus tasks
 
@@ -1430,6 +1524,7 @@ module wcj_tb;
     wait_all(20000);
     read_back_all();
     drain(40000);
+    mbist_every_macro();
   endtask
 
   // A READ and a CTRL write that clears enable, back to back in an empty journal, and an MBIST start
@@ -2822,119 +2917,1263 @@ module wcj_tb;
     read_counters();
   endtask
 
+  // Every macro written and read by the March
+
+  // Instance of each macro, by its fail bit less 4, as the end of its path
+  localparam string MACRO_NAMES[22] = '{
+    "u_append.u_stage0.u_macro", "u_append.u_stage1.u_macro", "u_append.u_stage2.u_macro", "u_append.u_stage3.u_macro",
+    "u_bank0.u_way0.u_macro", "u_bank0.u_way1.u_macro", "u_bank0.u_way2.u_macro", "u_bank0.u_way3.u_macro",
+    "u_bank1.u_way0.u_macro", "u_bank1.u_way1.u_macro", "u_bank1.u_way2.u_macro", "u_bank1.u_way3.u_macro",
+    "u_read.u_asm0.u_macro", "u_read.u_asm1.u_macro",
+    "u_gather.g_ring[0].u_gather.u_macro", "u_gather.g_ring[1].u_gather.u_macro", "u_gather.g_ring[2].u_gather.u_macro",
+    "u_gather.g_ring[3].u_gather.u_macro", "u_gather.g_ring[4].u_gather.u_macro", "u_gather.g_ring[5].u_gather.u_macro",
+    "u_gather.g_ring[6].u_gather.u_macro", "u_gather.g_ring[7].u_gather.u_macro"
+  };
+
+  // Clear one word in each macro of a set, through the macro models
+  task automatic clear_macro_word(bit [21:0] macros, int word);
+    wcj_macro_clear_pkg::names.delete();
+    for (int macro = 0; macro < 22; macro++) begin
+      if (macros[macro]) begin
+        wcj_macro_clear_pkg::names.push_back(MACRO_NAMES[macro]);
+      end
+    end
+    wcj_macro_clear_pkg::word = word;
+    wcj_macro_clear_pkg::clears = 0;
+    wcj_macro_clear_pkg::requests++;
+    @(posedge clk);
+    @(negedge clk);
+    if (wcj_macro_clear_pkg::clears != wcj_macro_clear_pkg::names.size()) begin
+      fail($sformatf("%0d macro models cleared word %0d, expected %0d: the bench needs its own macro models, which take the clears",
+                     wcj_macro_clear_pkg::clears, word, wcj_macro_clear_pkg::names.size()));
+    end
+  endtask
+
+  // Word 40 lies in every macro, the 64-word ones included. Element 1 (up r0, w1) writes its ones
+  // 337 cycles into the March and element 2 (up r1, w0) reads them at 848, so clearing the word
+  // halfway, 592 cycles after the start, leaves a read of ones that finds zeros. A macro whose
+  // write data kept one value through the March would find its own zeros and pass.
+  localparam int MACRO_WORD = 40;
+  localparam int MACRO_CLEAR_CYCLE = 592;
+
+  // Five Marches, each clearing the word in the macros whose number plus one has that bit set, so
+  // that every macro shows its own fail bit in its own pattern of Marches and no other
+  task automatic mbist_every_macro();
+    bit [25:0] status;
+    bit [21:0] cleared;
+    longint unsigned start;
+    longint unsigned fall;
+    $display("PROGRESS %s: a word of every macro cleared between the March's write and read of ones", test_name);
+    cfg_write(REG_CTRL, 0, ST_OK);
+    check_disabled_idle();
+    for (int pass = 0; pass < 5; pass++) begin
+      cleared = 0;
+      for (int macro = 0; macro < 22; macro++) begin
+        cleared[macro] = ((macro + 1) >> pass) & 1;
+      end
+      tap_mbist_run(1);
+      wait_bist_busy();
+      fall = ready_last_high + 1;
+      while (cycle < fall + longint'(MACRO_CLEAR_CYCLE)) begin
+        @(negedge clk);
+      end
+      clear_macro_word(cleared, MACRO_WORD);
+      start = cycle;
+      do begin
+        tap_mbist_status(status);
+        if (cycle > start + 40000) begin
+          fail($sformatf("MBIST not done 40000 cycles after the start: %s", mbist_text(status)));
+          break;
+        end
+      end while (!status[1] || status[0]);
+      if (status != {cleared, 4'b0110}) begin
+        fail($sformatf("MBIST with word %0d cleared in macros 0x%06h gave %s, expected fail bits 0x%06h", MACRO_WORD,
+                       cleared, mbist_text(status), cleared));
+      end else begin
+        $display("PROGRESS %s: March %0d failed in exactly the cleared macros: %s", test_name, pass, mbist_text(status));
+      end
+      tap_mbist_run(0);
+      start = cycle;
+      while (host_cmd_ready !== 1'b1 && cycle < start + 4000) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // Log tail against the read and gather counters, the pressure segment, and a two-bank commit
+
+  // Wait until no READ or WRITE is in flight and the AXI4 and backend ports have been quiet for
+  // long enough that the tail has settled
+  task automatic wait_settled(int bound);
+    longint unsigned start;
+    start = cycle;
+    while (in_flight() != 0 || model.data_unanswered != 0
+           || cycle < model.port_active_at + longint'(TAIL_QUIET_CYCLES) + 2) begin
+      @(posedge clk);
+      if (cycle > start + longint'(bound)) begin
+        fail($sformatf("the ports were not quiet for %0d cycles within %0d cycles", TAIL_QUIET_CYCLES, bound));
+        return;
+      end
+    end
+  endtask
+
+  // Read HEAD and TAIL once settled; the model checks TAIL against the oldest sector in use
+  task automatic settled_pointers(string when);
+    bit [63:0] head;
+    bit [63:0] tail;
+    wait_settled(40000);
+    cfg_read(REG_HEAD, head);
+    cfg_read(REG_TAIL, tail);
+    $display("PROGRESS %s: %s: HEAD 0x%0h TAIL 0x%0h, %0d sectors not at the backend", test_name, when, head, tail,
+             model.held_sectors());
+  endtask
+
+  // Set the bounds from the knobs of a directed case
+  task automatic directed_bounds();
+    bound_be_pct = 100;
+    bound_r_pct = 100;
+    bound_rsp_pct = 100;
+    bound_latency = latency_max[1] > b_latency_max ? latency_max[1] : b_latency_max;
+    bound_hold = int'(model.run_hold);
+  endtask
+
+  // READs end past the tail's mark while a gather member waits at the held backend: the backend
+  // holds the first write's run, a rewrite leaves segment 0 without live data, 128 uncovered
+  // READs end, then the backend is released and 70 writes wrap the log of 512 sectors
+  localparam int TAIL_WRAP_WRITES = 70;
+  int tail_read_count = 128;
+
+  task automatic tail_reads();
+    wcj_cmd first;
+    wcj_cmd rewrite;
+    wcj_cmd reads[$];
+    bit [63:0] value;
+    longint unsigned start;
+    int runs_before;
+    $display("PROGRESS %s: %0d READs end while a gather member waits at the held backend", test_name,
+             tail_read_count);
+    setup_log(9, 40'hA_0000_0000, 4, 4);
+    runs_before = model.runs;
+    be_ready_pct = 0;
+    first = make_write(36'h100, 8);
+    run_cmd(first);
+    start = cycle;
+    while (be_valid !== 1'b1) begin
+      @(posedge clk);
+      if (cycle > start + 8000) begin
+        fail($sformatf("the run of %s did not reach the backend within 8000 cycles", first.name()));
+        break;
+      end
+    end
+    rewrite = make_write(36'h100, 8);
+    run_cmd(rewrite);
+    cfg_read(REG_TAIL, value);
+    $display("PROGRESS %s: %s in the gather, %s answered, TAIL 0x%0h", test_name, first.name(), rewrite.name(), value);
+    for (int i = 0; i < tail_read_count; i++) begin
+      reads.push_back(make_read(36'h9000, 1));
+      send(reads[i]);
+    end
+    wait_all(20000);
+    foreach (reads[i]) begin
+      expect_status(reads[i], ST_OK);
+      if (reads[i].got_coverage != 0) begin
+        fail($sformatf("%s covers a sector that no write holds", reads[i].name()));
+      end
+    end
+    cfg_read(REG_TAIL, value);
+    if (model.runs == runs_before) begin
+      $display("PROGRESS %s: %0d READs answered with the backend held, TAIL 0x%0h", test_name, tail_read_count, value);
+    end else begin
+      fail("the case was not set up: a run reached the held backend");
+    end
+
+    // Release the backend and let the held runs go, then wrap the log
+    be_ready_pct = 100;
+    directed_bounds();
+    liveness_on = 1;
+    settled_pointers("held runs sent and retired");
+    $display("PROGRESS %s: %0d writes of 8 sectors wrap the log", test_name, TAIL_WRAP_WRITES);
+    for (int i = 0; i < TAIL_WRAP_WRITES; i++) begin
+      send(make_write(36'h2000 + 36'(16 * i), 8));
+      while (send_queue.size() > 2) begin
+        @(posedge clk);
+      end
+    end
+    wait_all(int'(liveness_bound(512)));
+    settled_pointers("after the log wrapped");
+    drain(int'(liveness_bound(model.held_sectors())));
+    liveness_on = 0;
+  endtask
+
+  // Gather members end past the tail's mark while a READ waits for its data. Responses leave in
+  // order and a CFG_WR behind the READ waits for it, so everything is set up before the READ: with
+  // the backend held, AGE_LIMIT 195 sends the READ's extent alone into the gather, then AGE_LIMIT
+  // 0 ages 200 one-sector extents, each its own run. The READ's data is then held back and the
+  // backend released: the READ's extent leaves first, its retire frees segment 0 so that the
+  // tail decides to leave it, and the 200 runs pass through the gather before the data returns.
+  // The gather ring holds 64 sectors, so 136 to 200 of them start after the tail decides.
+  localparam int TAIL_READ_HOLD = 12000;
+  int tail_member_count = 200;
+
+  task automatic tail_gathers();
+    wcj_cmd fill;
+    wcj_cmd read;
+    wcj_cmd writes[$];
+    longint unsigned start;
+    longint unsigned ar_before;
+    bit [63:0] value;
+    int delivered;
+    int runs_before;
+    $display("PROGRESS %s: %0d gather members end while a READ waits %0d cycles for its data", test_name,
+             tail_member_count, TAIL_READ_HOLD);
+    setup_log(9, 40'hA_0010_0000, 20'hF_FFFF, 4);
+    runs_before = model.runs;
+    directed_bounds();
+    be_ready_pct = 0;
+    fill = make_write(36'h5000, 8);
+    send(fill);
+    for (int i = 0; i < tail_member_count; i++) begin
+      writes.push_back(make_write(36'h6000 + 36'(32 * i), 1));
+      send(writes[i]);
+      while (send_queue.size() > 2) begin
+        @(posedge clk);
+      end
+    end
+    wait_all(20000);
+
+    // Age the READ's extent alone, then the rest behind it
+    cfg_write(REG_AGE_LIMIT, 64'(tail_member_count + 5), ST_OK);
+    tick(2 * SWEEP_CYCLES);
+    cfg_write(REG_AGE_LIMIT, 0, ST_OK);
+    tick(SWEEP_CYCLES);
+    if (model.runs != runs_before) begin
+      fail("the case was not set up: a run reached the held backend");
+    end
+
+    // Hold the READ's data back, then release the backend
+    latency_min[0] = TAIL_READ_HOLD;
+    latency_max[0] = TAIL_READ_HOLD;
+    ar_before = host_ar_count;
+    read = make_read(36'h5000, 1);
+    send(read);
+    start = cycle;
+    while (host_ar_count == ar_before && cycle < start + 2000) begin
+      @(posedge clk);
+    end
+
+    // The memory takes the latency in the cycle of the handshake, which this one may precede
+    tick(2);
+    latency_min[0] = 20;
+    latency_max[0] = 40;
+    if (host_ar_count == ar_before) begin
+      fail($sformatf("%s issued no read of the log", read.name()));
+    end
+    be_ready_pct = 100;
+    start = cycle;
+    delivered = 0;
+    while (delivered < tail_member_count && cycle < start + 8000) begin
+      @(posedge clk);
+      delivered = 0;
+      foreach (writes[i]) begin
+        delivered += int'(model.backend_has(writes[i].lba, writes[i].serial));
+      end
+    end
+    if (delivered < tail_member_count || !model.backend_has(36'h5000, fill.serial) || read.done) begin
+      fail($sformatf("the case was not set up: %0d of %0d writes and %0d of 1 extent of the READ at the backend, %s answered %0b",
+                     delivered, tail_member_count, model.backend_has(36'h5000, fill.serial), read.name(), read.done));
+    end
+    $display("PROGRESS %s: %s and %0d one-sector runs sent while %s waits for its data", test_name, fill.name(),
+             delivered, read.name());
+
+    // The READ looked up before the retire, so it returns the journal's data
+    wait_done(read, TAIL_READ_HOLD + 2000);
+    expect_status(read, ST_OK);
+    if (read.got_coverage != 8'h01) begin
+      fail($sformatf("%s has coverage 0x%02h, expected 0x01 from its lookup before the retire", read.name(),
+                     read.got_coverage));
+    end
+    liveness_on = 1;
+    settled_pointers("READ answered");
+    cfg_read(REG_STATUS, value);
+    drain(int'(liveness_bound(model.held_sectors())));
+    liveness_on = 0;
+  endtask
+
+  // Under pressure the scanner offers the tail's segment only. With the tail in segment 0 of a
+  // log of 512 sectors, an unaged entry in segment 8 (pointer bit 6 set) stays in the journal,
+  // and once the tail moves into segment 8 the log is below three quarters full.
+  task automatic tail_pressure();
+    wcj_cmd pin;
+    wcj_cmd victim;
+    longint unsigned start;
+    $display("PROGRESS %s: a log of 512 sectors three quarters full, tail in segment 0, an unaged entry in segment 8",
+             test_name);
+    setup_log(9, 40'hA_0020_0000, 20'hF_FFFF, 16);
+    directed_bounds();
+    be_ready_pct = 0;
+    pin = make_write(36'h0_0031_0000, 1);
+    send(pin);
+
+    // Seven fillers skip to segment 1 and end at sector 64, forty more start at 72 and end at 392
+    for (int i = 0; i < 47; i++) begin
+      if (i == 7) begin
+        victim = make_write(36'h0_0033_0000, 1);
+        send(victim);
+      end
+      send(make_write(36'h0_0032_0000, 8));
+      while (send_queue.size() > 2) begin
+        @(posedge clk);
+      end
+    end
+    wait_all(20000);
+    if (model.head != 21'd392) begin
+      fail($sformatf("the case was not set up: HEAD 0x%0h, expected 0x188", model.head));
+    end
+
+    // Let the scanner pass every bucket while the backend holds the tail's run
+    tick(2 * SWEEP_CYCLES);
+    be_ready_pct = 100;
+    start = cycle;
+    while (!model.backend_has(longint'(pin.lba), pin.serial)) begin
+      @(posedge clk);
+      if (cycle > start + 4000) begin
+        fail($sformatf("%s in the tail's segment did not reach the backend with the log 75%% full", pin.name()));
+        break;
+      end
+    end
+    tick(SWEEP_CYCLES);
+    if (backend_time.exists(longint'(victim.lba))) begin
+      fail($sformatf("%s reached the backend, though it has not aged and lay outside the tail's segment while the log was 75%% full",
+                     victim.name()));
+    end
+    settled_pointers("tail in the victim's segment");
+    drain(int'(liveness_bound(model.held_sectors())));
+  endtask
+
+  // A WRITE that crosses from a stalled bank 0 into bank 1 waits in the parser for both
+  task automatic commit_two_banks();
+    wcj_cmd writes[4];
+    wcj_cmd blocked;
+    wcj_cmd reads[4];
+    wcj_cmd crossing;
+    wcj_cmd check;
+    bit [63:0] value;
+    int runs_before;
+    $display("PROGRESS %s: a WRITE across banks 0 and 1 behind a full bucket of bank 0", test_name);
+    setup_log(12, 40'hC_0000_0000, 20'hF_FFFF, 64);
+    runs_before = model.runs;
+    be_ready_pct = 0;
+    for (int k = 0; k < 4; k++) begin
+      writes[k] = make_write(set_42_lba(k + 1), 1);
+      send(writes[k]);
+    end
+    wait_all(4000);
+    blocked = make_write(set_42_lba(5), 1);
+    send(blocked);
+    for (int k = 0; k < 4; k++) begin
+      reads[k] = make_read(set_42_lba(1), 1);
+      send(reads[k]);
+    end
+    crossing = make_write(36'h0_0012_340C, 8);
+    send(crossing);
+    tick(3000);
+    if (blocked.done || crossing.done || reads[0].done || model.runs != runs_before) begin
+      fail($sformatf("with the backend held, %s answered %0b, the READs behind it %0b, %s %0b, %0d runs",
+                     blocked.name(), blocked.done, reads[0].done, crossing.name(), crossing.done,
+                     model.runs - runs_before));
+    end
+
+    // Release the forced run; everything is answered in order
+    be_ready_pct = 100;
+    wait_all(8000);
+    foreach (writes[k]) begin
+      expect_status(writes[k], ST_OK);
+    end
+    expect_status(blocked, ST_OK);
+    expect_status(crossing, ST_OK);
+    foreach (reads[k]) begin
+      expect_status(reads[k], ST_OK);
+      if (reads[k].got_coverage != 0) begin
+        fail($sformatf("%s behind %s has coverage 0x%02h, though the forced destage retired its extent first",
+                       reads[k].name(), blocked.name(), reads[k].got_coverage));
+      end
+    end
+    if (!model.backend_has(longint'(writes[0].lba), writes[0].serial)) begin
+      fail($sformatf("the forced destage for %s did not send the oldest entry, %s", blocked.name(), writes[0].name()));
+    end
+    cfg_read(REG_FORCED_COUNT, value);
+    if (value != 1) begin
+      fail($sformatf("FORCED_COUNT is %0d after one forced destage", value));
+    end
+    check = make_read(crossing.lba, 8);
+    run_cmd(check);
+    if (check.got_coverage != 8'hFF) begin
+      fail($sformatf("%s after %s has coverage 0x%02h", check.name(), crossing.name(), check.got_coverage));
+    end
+    check = make_read(blocked.lba, 1);
+    run_cmd(check);
+    if (check.got_coverage != 8'h01) begin
+      fail($sformatf("%s after %s has coverage 0x%02h", check.name(), blocked.name(), check.got_coverage));
+    end
+    $display("PROGRESS %s: %s answered after the forced destage, %s answered and read back", test_name, blocked.name(),
+             crossing.name());
+    drain(40000);
+  endtask
+
+  task automatic test_tail();
+    string only;
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+    latency_min = '{20, 20};
+    latency_max = '{40, 40};
+    b_latency_min = 20;
+    b_latency_max = 40;
+    if (!$value$plusargs("case=%s", only)) begin
+      only = "";
+    end
+
+    // Counts past the mark, which 128 or more expose; fewer serve as a control
+    void'($value$plusargs("tail_reads=%d", tail_read_count));
+    void'($value$plusargs("tail_members=%d", tail_member_count));
+    if (only == "" || only == "reads") tail_reads();
+    if (only == "" || only == "gathers") tail_gathers();
+    if (only == "" || only == "pressure") tail_pressure();
+    if (only == "" || only == "commit") commit_two_banks();
+  endtask
+
+  // Seeded random traffic on every port
+
+  // Extremes of one seed's port conditions
+  int random_be_low;
+  int random_rsp_low;
+  int random_slow_read;
+  int random_pause_high;
+  int random_hold_high;
+  bit random_phases_on = 0;
+
+  // Draw ordinary backpressure and latency on every port
+  task automatic random_ports();
+    host_gap_pct = pick(0, 30);
+    rsp_ready_pct = pick(random_rsp_low, 100);
+    aw_ready_pct = pick(40, 100);
+    w_ready_pct = pick(40, 100);
+    ar_ready_pct = pick(40, 100);
+    r_gap_pct = pick(0, 40);
+    b_gap_pct = pick(0, 40);
+    for (int id = 0; id < 2; id++) begin
+      latency_min[id] = pick(10, 120);
+      latency_max[id] = latency_min[id] + pick(0, 100);
+    end
+    b_latency_min = pick(10, 120);
+    b_latency_max = b_latency_min + pick(0, 100);
+    be_ready_pct = pick(random_be_low, 100);
+  endtask
+
+  // Change the conditions every few hundred to few thousand cycles, now and then pausing the
+  // backend or slowing the host reads' data
+  task automatic random_phases();
+    while (random_phases_on) begin
+      int kind;
+      int length;
+      random_ports();
+      kind = pick(0, 99);
+      length = pick(300, 3000);
+      if (kind < 15) begin
+        be_ready_pct = 0;
+        backend_paused = 1;
+        length = pick(500, random_pause_high);
+      end else if (kind < 30) begin
+        latency_min[0] = pick(800, random_slow_read);
+        latency_max[0] = latency_min[0] + pick(0, 200);
+      end
+      for (int i = 0; i < length && random_phases_on; i++) begin
+        @(posedge clk);
+      end
+      backend_paused = 0;
+    end
+  endtask
+
+  function automatic bit [63:0] random_age(int ring);
+    case (pick(0, 3))
+      0: return 64'(pick(0, 16));
+      1: return 64'(ring / 8);
+      2: return 64'(ring / 2);
+      default: return 64'h F_FFFF;
+    endcase
+  endfunction
+
+  // One seed: a log of 2^9 to 2^12 sectors, 300 to 600 commands over a hot range, bucket
+  // overflows, bursts of READs, register reads, AGE_LIMIT and RUN_HOLD rewritten, enable
+  // cleared and set again, then a read back and a drain
+  task automatic random_seed(int seed);
+    int log_size;
+    int commands;
+    int span;
+    int age;
+    int hold;
+    bit [35:0] hot;
+    bit [39:0] base;
+    longint unsigned start;
+    core_reset(4, null, $sformatf("for seed %0d", seed));
+    void'($urandom(seed));
+    log_size = pick(9, 12);
+    base = {8'(pick(1, 255)), 12'(pick(0, 4092)), 20'h0};
+    age = int'(random_age(1 << log_size));
+    random_hold_high = chance(50) ? pick(16, 128) : pick(128, 1024);
+    hold = pick(4, random_hold_high);
+    random_be_low = chance(40) ? pick(15, 40) : pick(40, 100);
+    random_rsp_low = pick(30, 100);
+    random_slow_read = pick(1000, 3000);
+    random_pause_high = pick(600, 4000);
+    commands = pick(300, 600);
+    case (pick(0, 2))
+      0: span = 40;
+      1: span = 300;
+      default: span = 3000;
+    endcase
+    hot = {4'(pick(0, 14)), $urandom} & ~36'hF;
+    bound_be_pct = random_be_low;
+    bound_r_pct = 60;
+    bound_rsp_pct = random_rsp_low;
+    bound_latency = random_slow_read + 200;
+    bound_hold = random_hold_high;
+    random_ports();
+    setup_log(log_size, base, age, hold);
+    $display("PROGRESS %s: seed %0d: %0d commands over 0x%0h sectors from lba 0x%09h, backend ready from %0d%%, host responses from %0d%%, pauses up to %0d cycles, host reads up to %0d cycles",
+             test_name, seed, commands, span, hot, random_be_low, random_rsp_low, random_pause_high,
+             random_slow_read + 200);
+
+    // Traffic with the conditions changing underneath
+    liveness_on = 1;
+    random_phases_on = 1;
+    fork
+      random_phases();
+    join_none
+    start = cycle;
+    for (int i = 0; i < commands; i++) begin
+      int kind;
+      kind = pick(0, 99);
+      if (kind < 40) begin
+        send(make_write(hot + 36'(pick(0, span)), chance(60) ? pick(1, 2) : pick(3, 8)));
+      end else if (kind < 43) begin
+        overflow_bucket(hot + 36'(16 * pick(0, span / 16)), pick(0, 3));
+      end else if (kind < 67) begin
+        send(make_read(hot + 36'(pick(0, span)), pick(1, 8)));
+      end else if (kind < 69) begin
+        int reads;
+        reads = pick(20, 160);
+        for (int k = 0; k < reads; k++) begin
+          send(make_read(chance(50) ? hot + 36'(pick(0, span)) : random_lba(1), 1));
+          while (send_queue.size() > 6) begin
+            @(posedge clk);
+          end
+        end
+      end else if (kind < 82) begin
+        send(make_cfg_read(chance(30) ? REG_TAIL : 8'(pick(0, 15))));
+      end else if (kind < 86) begin
+        send(make_cfg_write(REG_AGE_LIMIT, random_age(1 << log_size)));
+      end else if (kind < 90) begin
+        send(make_cfg_write(REG_RUN_HOLD, 64'(pick(4, random_hold_high))));
+      end else if (kind < 91) begin
+        send(make_cfg_write(REG_LOG_SIZE, 64'(pick(9, 12))));
+      end else if (kind < 93) begin
+        send(make_cfg_write(REG_CTRL, 0));
+        for (int k = pick(0, 3); k > 0; k--) begin
+          send(chance(50) ? make_write(hot + 36'(pick(0, span)), 1) : make_read(hot + 36'(pick(0, span)), 1));
+        end
+        send(make_cfg_write(REG_CTRL, 1));
+      end else begin
+        send(make_write(random_lba(8), pick(1, 8)));
+      end
+      while (send_queue.size() > 6) begin
+        @(posedge clk);
+      end
+      if (i % 100 == 99) begin
+        $display("PROGRESS %s: seed %0d: %0d commands sent by cycle %0d, %0d sectors not at the backend", test_name, seed,
+                 i + 1, cycle, model.held_sectors());
+      end
+    end
+    wait_sent();
+    random_phases_on = 0;
+    @(posedge clk);
+    random_ports();
+    backend_paused = 0;
+    wait_all(int'(liveness_bound(int'(1 << log_size))));
+    $display("PROGRESS %s: seed %0d: traffic answered in %0d cycles, %0d writes, %0d reads, %0d runs", test_name, seed,
+             cycle - start, model.stat_writes, model.stat_reads, model.stat_runs);
+
+    // Read back what is held, then drain to idle within the bound
+    if (model.newest.size() <= 800) begin
+      read_back_all();
+    end
+    drain(int'(liveness_bound(model.held_sectors())));
+    liveness_on = 0;
+  endtask
+
+  task automatic test_random();
+    string list;
+    int seeds[$];
+    int seed;
+    int value;
+    if ($value$plusargs("seeds=%s", list)) begin
+      value = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ":") begin
+          seeds.push_back(value);
+          value = 0;
+        end else begin
+          value = 10 * value + int'(list[i] - "0");
+        end
+      end
+    end else if ($value$plusargs("seed=%d", seed)) begin
+      seeds.push_back(seed);
+    end else begin
+      seeds.push_back(1);
+    end
+    max_cycles = cycle + 800000 * longint'(seeds.size());
+    foreach (seeds[i]) begin
+      random_seed(seeds[i]);
+      $display("PROGRESS %s: seed %0d done at cycle %0d with %0d errors so far", test_name, seeds[i], cycle, errors);
+    end
+  endtask
+
+  // Cases decided in the interface specification: a READ against an AXI4 read error, and
+  // back-to-back READs against retires in one bank
+
+  // Record every response packet at the port by tag. The host agent stops checking read data
+  // once the journal is fatal, and these cases need it checked exactly after the error too.
+  bit record_on = 0;
+  bit record_in_packet = 0;
+  int record_tag = 0;
+  int record_headers[int];
+  bit [3:0] record_status[int];
+  bit [7:0] record_coverage[int];
+  longint unsigned record_header_at[int];
+  longint unsigned record_end_at[int];
+  int record_beats[int];
+  logic [255:0] record_data[longint];
+
+  function automatic void record_clear();
+    record_headers.delete();
+    record_status.delete();
+    record_coverage.delete();
+    record_header_at.delete();
+    record_end_at.delete();
+    record_beats.delete();
+    record_data.delete();
+  endfunction
+
+  always @(posedge clk) begin : record_responses
+    if (!rst_n) begin
+      record_in_packet = 0;
+    end else if (host_rsp_valid === 1'b1 && host_rsp_ready) begin
+      if (!record_in_packet) begin
+        record_tag = int'(host_rsp_data[31:16]);
+        if (record_on) begin
+          record_headers[record_tag] = record_headers.exists(record_tag) ? record_headers[record_tag] + 1 : 1;
+          record_status[record_tag] = host_rsp_data[3:0];
+          record_coverage[record_tag] = host_rsp_data[39:32];
+          record_header_at[record_tag] = cycle;
+          record_end_at[record_tag] = cycle;
+          record_beats[record_tag] = 0;
+        end
+      end else if (record_on && record_beats.exists(record_tag)) begin
+        if (record_beats[record_tag] < 256) begin
+          record_data[(longint'(record_tag) << 8) | longint'(record_beats[record_tag])] = host_rsp_data;
+        end
+        record_beats[record_tag]++;
+        record_end_at[record_tag] = cycle;
+      end
+      record_in_packet = (host_rsp_last !== 1'b1);
+    end
+  end
+
+  function automatic string record_text(wcj_cmd c);
+    int tag;
+    tag = int'(c.tag);
+    if (!record_headers.exists(tag)) begin
+      return "no response";
+    end
+    return $sformatf("%s with coverage 0x%02h and %0d data beats", status_name(record_status[tag]), record_coverage[tag],
+                     record_beats[tag]);
+  endfunction
+
+  // Count the recorded data beats of a READ that differ from the data as written
+  function automatic int record_wrong_beats(wcj_cmd c);
+    int tag;
+    int beat;
+    int wrong;
+    tag = int'(c.tag);
+    beat = 0;
+    wrong = 0;
+    for (int i = 0; i < int'(c.count); i++) begin
+      if (record_coverage[tag][i]) begin
+        for (int b = 0; b < 16; b++) begin
+          longint key;
+          key = (longint'(tag) << 8) | longint'(beat);
+          if (!record_data.exists(key) || record_data[key] !== payload(c.lba + 36'(i), c.expect_serial[i], b)) begin
+            wrong++;
+          end
+          beat++;
+        end
+      end
+    end
+    return wrong + ((record_beats[tag] > beat) ? record_beats[tag] - beat : 0);
+  endfunction
+
+  // Check that a command was answered exactly once, with the status given and, unless OK, no data
+  function automatic bit expect_answer(string what, wcj_cmd c, bit [3:0] status);
+    int tag;
+    tag = int'(c.tag);
+    if (!record_headers.exists(tag)) begin
+      fail($sformatf("%s: %s has no response, expected %s", what, c.name(), status_name(status)));
+      return 0;
+    end
+    if (record_headers[tag] != 1) begin
+      fail($sformatf("%s: %s answered %0d times", what, c.name(), record_headers[tag]));
+      return 0;
+    end
+    if (record_status[tag] != status || (status != ST_OK && (record_beats[tag] != 0 || record_coverage[tag] != 0))) begin
+      string expected;
+      expected = status_name(status);
+      if (status != ST_OK) begin
+        expected = {expected, " with no data beats"};
+      end
+      fail($sformatf("%s: %s answered %s, expected %s", what, c.name(), record_text(c), expected));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Check a READ answered OK with the coverage given and every beat as written
+  function automatic void expect_read(string what, wcj_cmd c, bit [7:0] coverage);
+    int wrong;
+    if (!expect_answer(what, c, ST_OK)) begin
+      return;
+    end
+    if (record_coverage[int'(c.tag)] != coverage) begin
+      fail($sformatf("%s: %s answered %s, expected coverage 0x%02h", what, c.name(), record_text(c), coverage));
+      return;
+    end
+    wrong = record_wrong_beats(c);
+    if (wrong != 0 || record_beats[int'(c.tag)] != 16 * $countones(coverage)) begin
+      fail($sformatf("%s: %s answered %s, %0d of them not as written", what, c.name(), record_text(c), wrong));
+    end
+  endfunction
+
+  // Read data that carries an error response reaches the block inverted. The memory returns
+  // the correct data with its error, which would hide a READ sent OK with that data.
+  bit corrupt_error_beats = 0;
+
+  initial begin : corrupt_option
+    if ($test$plusargs("corrupt_error_beats")) begin
+      corrupt_error_beats = 1;
+    end
+  end
+
+  assign axi_rdata = (corrupt_error_beats && axi_rresp !== 2'b00) ? ~memory_rdata : memory_rdata;
+
+  // A READ whose own AXI4 read returns an error, with commands queued behind it and more sent
+  // after the error. With lead set, a READ ahead of it has sent its OK header and is still
+  // streaming its data to a slow host when the error arrives.
+  task automatic read_error(bit lead, int error_beat);
+    string what;
+    wcj_cmd ahead;
+    wcj_cmd target;
+    wcj_cmd behind[$];
+    wcj_cmd later[$];
+    int sent;
+    int answered;
+    int presented;
+    longint unsigned start;
+    what = lead ? "read error behind a streaming READ" : "read error on a lone READ";
+    $display("PROGRESS %s: %s, error on beat %0d of the READ's data", test_name, what, error_beat);
+    latency_min = '{40, 40};
+    latency_max = '{60, 60};
+    b_latency_min = 40;
+    b_latency_max = 60;
+    rsp_ready_pct = 100;
+    corrupt_error_beats = 1;
+    setup_log(12, 40'hB_0000_0000, 20'hF_FFFF, 1024);
+    run_cmd(make_write(36'h5_0010, 2));
+    run_cmd(make_write(36'h5_0040, 2));
+    wait_all(20000);
+
+    // Send the READ ahead and wait for its OK header, so that its data streams to a slow host
+    record_clear();
+    record_on = 1;
+    sent = 0;
+    presented = int'(u_axi.r_presented[0]);
+    if (lead) begin
+      rsp_ready_pct = 10;
+      ahead = make_read(36'h5_0010, 2);
+      send(ahead);
+      sent++;
+      start = cycle;
+      while (!record_headers.exists(int'(ahead.tag)) && cycle < start + 4000) begin
+        @(posedge clk);
+      end
+    end
+
+    // Queue the target and the commands behind it, with the error armed on the target's data
+    r_error_after[0] = presented + (lead ? 32 : 0) + error_beat;
+    target = make_read(36'h5_0040, 2);
+    send(target);
+    behind.push_back(make_write(36'h5_0080, 1));
+    behind.push_back(make_read(36'h5_0040, 1));
+    behind.push_back(make_cfg_read(REG_ID));
+    behind.push_back(make_cfg_write(REG_RUN_HOLD, 64));
+    foreach (behind[i]) begin
+      send(behind[i]);
+    end
+    sent += 1 + behind.size();
+    wait_all(20000);
+    if (!model.fatal) begin
+      fail($sformatf("%s: the armed error response was never returned", what));
+    end
+
+    // Send more commands once the error has been taken
+    tick(2 * FATAL_SLACK);
+    later.push_back(make_write(36'h5_00C0, 1));
+    later.push_back(make_read(36'h5_0010, 2));
+    later.push_back(make_cfg_read(REG_STATUS));
+    later.push_back(make_cfg_write(REG_CTRL, 1));
+    foreach (later[i]) begin
+      send(later[i]);
+    end
+    sent += later.size();
+    wait_all(20000);
+    tick(20);
+    rsp_ready_pct = 100;
+
+    // Check each response against the specification's outcome
+    if (lead) begin
+      expect_read(what, ahead, 8'h03);
+      if (record_headers.exists(int'(ahead.tag))
+          && !(record_header_at[int'(ahead.tag)] < model.fatal_at && record_end_at[int'(ahead.tag)] > model.fatal_at)) begin
+        fail($sformatf("%s: the READ ahead sent its header at cycle %0d and its last beat at cycle %0d, not around the error at cycle %0d, so the case was not exercised",
+                       what, record_header_at[int'(ahead.tag)], record_end_at[int'(ahead.tag)], model.fatal_at));
+      end
+    end
+    if (expect_answer(what, target, ST_FATAL)) begin
+      $display("PROGRESS %s: %s answered FATAL with no data, error at cycle %0d, header at cycle %0d", test_name,
+               target.name(), model.fatal_at, record_header_at[int'(target.tag)]);
+    end else if (record_headers.exists(int'(target.tag)) && record_status[int'(target.tag)] == ST_OK) begin
+      $display("PROGRESS %s: %s sent its OK header at cycle %0d, error at cycle %0d, %0d of %0d data beats not as written",
+               test_name, target.name(), record_header_at[int'(target.tag)], model.fatal_at, record_wrong_beats(target),
+               record_beats[int'(target.tag)]);
+    end
+    foreach (behind[i]) begin
+      void'(expect_answer($sformatf("%s, command queued behind it", what), behind[i], ST_FATAL));
+    end
+    foreach (later[i]) begin
+      void'(expect_answer($sformatf("%s, command after it", what), later[i], ST_FATAL));
+    end
+    answered = 0;
+    foreach (record_headers[tag]) begin
+      answered += record_headers[tag];
+    end
+    if (answered != sent) begin
+      fail($sformatf("%s: %0d response headers for %0d commands", what, answered, sent));
+    end
+    record_on = 0;
+    core_reset(4, null, $sformatf("after the %s", what));
+    corrupt_error_beats = $test$plusargs("corrupt_error_beats");
+  endtask
+
+  task automatic case_read_error();
+    read_error(0, 31);
+    read_error(1, 0);
+  endtask
+
+  // A WRITE in the flood is answered within 300 cycles of being queued: two one-beat READs
+  // ahead of it (each held at most 16 cycles by the read engine's four slots), its 17 beats,
+  // 16 cycles for a place in the bank queue behind four lookups, 40 to stage and issue the
+  // burst, the bench's B latency of at most 150 and 8 for the commit and the response.
+  localparam int FLOOD_INTERVAL = 2000;
+  localparam int FLOOD_INTERVALS = 10;
+  localparam int FLOOD_PRELOAD = 48;
+  localparam int FLOOD_WRITE_BOUND = 300;
+
+  // While sectors wait, the backend takes a beat at least every 6,500 cycles: the bench's
+  // margin on the scanner's 3,600-cycle age check, 9P + 12 for the release at RUN_HOLD 64,
+  // the AXI4 read latency of at most 150 and the first sector's beats at the slow backend.
+  localparam int FLOOD_DESTAGE_GAP = SWEEP_CYCLES + 500;
+
+  // A retire's wait in the bank is not seen at the ports, so this case checks what follows
+  // from it: WRITEs keep their bound, TAIL moves and runs keep reaching the backend.
+  task automatic case_read_flood();
+    wcj_cmd writes[$];
+    wcj_cmd reads[$];
+    wcj_cmd tails[$];
+    longint unsigned queued_at[$];
+    longint unsigned start;
+    longint unsigned reads_before;
+    longint unsigned be_before;
+    longint unsigned quiet_since;
+    int longest_quiet;
+    int slowest;
+    int flood_reads;
+    int flood_runs;
+    int runs_before;
+    int advances;
+    latency_min = '{100, 100};
+    latency_max = '{150, 150};
+    b_latency_min = 100;
+    b_latency_max = 150;
+    rsp_ready_pct = 100;
+    be_ready_pct = 100;
+    setup_log(10, 40'hB_4000_0000, 20'hF_FFFF, 64);
+
+    // Hold 384 sectors in bank 0, one extent in each of 48 sets, in log order
+    $display("PROGRESS %s: %0d extents of 8 sectors held in bank 0", test_name, FLOOD_PRELOAD);
+    for (int i = 0; i < FLOOD_PRELOAD; i++) begin
+      send(make_write(36'h1_0000 + 36'(32 * i), 8));
+      while (send_queue.size() > 4) begin
+        @(posedge clk);
+      end
+    end
+    wait_all(40000);
+
+    // Age everything, with a slow backend so that runs retire all through the flood
+    be_ready_pct = 40;
+    cfg_write(REG_AGE_LIMIT, 0, ST_OK);
+    $display("PROGRESS %s: one-beat READs to bank 0 every cycle for %0d cycles, a WRITE every %0d", test_name,
+             FLOOD_INTERVAL * FLOOD_INTERVALS, FLOOD_INTERVAL);
+    record_clear();
+    record_on = 1;
+    reads_before = model.stat_reads;
+    runs_before = int'(model.runs);
+    be_before = be_beats;
+    longest_quiet = 0;
+    start = cycle;
+    quiet_since = start;
+    for (int k = 0; k < FLOOD_INTERVALS; k++) begin
+      wcj_cmd write;
+      wcj_cmd read;
+      wcj_cmd tail;
+      bit [35:0] lba;
+
+      // Write a fresh sector or rewrite a held one, read it back, and read TAIL
+      lba = (k % 2 == 0) ? 36'h3_0000 + 36'(64 * k) : 36'h1_0000 + 36'(32 * ((7 * k) % FLOOD_PRELOAD)) + 36'd3;
+      write = make_write(lba, 1);
+      read = make_read(lba, 1);
+      tail = make_cfg_read(REG_TAIL);
+      queued_at.push_back(cycle);
+      send(write);
+      send(read);
+      send(tail);
+      writes.push_back(write);
+      reads.push_back(read);
+      tails.push_back(tail);
+      while (cycle < start + longint'(FLOOD_INTERVAL * (k + 1))) begin
+        while (send_queue.size() < 2) begin
+          send(make_read(36'h9_0000_0000 + 36'(32 * pick(0, 255)) + 36'(pick(0, 15)), 1));
+        end
+        @(posedge clk);
+
+        // Time the longest stretch without a backend beat while sectors wait for destage
+        if (be_beats != be_before || model.held_sectors() == 0) begin
+          be_before = be_beats;
+          quiet_since = cycle;
+        end else if (int'(cycle - quiet_since) > longest_quiet) begin
+          longest_quiet = int'(cycle - quiet_since);
+          if (longest_quiet == FLOOD_DESTAGE_GAP + 1) begin
+            fail($sformatf("read flood: no backend beat for %0d cycles while %0d sectors wait for destage",
+                           FLOOD_DESTAGE_GAP, model.held_sectors()));
+          end
+        end
+      end
+      $display("PROGRESS %s: flood %0d of %0d cycles, %0d READs, %0d runs at the backend, %0d sectors held", test_name,
+               cycle - start, FLOOD_INTERVAL * FLOOD_INTERVALS, model.stat_reads - reads_before,
+               int'(model.runs) - runs_before, model.held_sectors());
+    end
+    flood_reads = int'(model.stat_reads - reads_before);
+    flood_runs = int'(model.runs) - runs_before;
+    wait_all(20000);
+
+    // Check each WRITE, the READ behind it, the runs and the tail
+    slowest = 0;
+    foreach (writes[i]) begin
+      int took;
+      if (!expect_answer("read flood", writes[i], ST_OK)) begin
+        continue;
+      end
+      took = int'(record_header_at[int'(writes[i].tag)] - queued_at[i]);
+      slowest = (took > slowest) ? took : slowest;
+      if (took > FLOOD_WRITE_BOUND) begin
+        fail($sformatf("read flood: %s answered %0d cycles after it was queued, bound %0d", writes[i].name(), took,
+                       FLOOD_WRITE_BOUND));
+      end
+      if (reads[i].expect_serial[0] != writes[i].serial) begin
+        fail($sformatf("read flood: the model expects serial %0d for %s behind %s", reads[i].expect_serial[0],
+                       reads[i].name(), writes[i].name()));
+      end
+      expect_read("read flood, READ behind a WRITE", reads[i], 8'h01);
+    end
+    advances = 0;
+    foreach (tails[i]) begin
+      void'(expect_answer("read flood", tails[i], ST_OK));
+      if (i > 0 && tails[i].got_data != tails[i - 1].got_data) begin
+        advances++;
+      end
+    end
+    $display("PROGRESS %s: TAIL read 0x%0h at the flood's start and 0x%0h at its end, moved in %0d of %0d intervals",
+             test_name, tails[0].got_data, tails[tails.size() - 1].got_data, advances, tails.size() - 1);
+    if (advances == 0) begin
+      fail($sformatf("read flood: TAIL stayed at 0x%0h through %0d cycles of READs while runs retired", tails[0].got_data,
+                     FLOOD_INTERVAL * FLOOD_INTERVALS));
+    end
+    if (flood_runs == 0) begin
+      fail("read flood: no run reached the backend during the flood, so the case was not exercised");
+    end
+    $display("PROGRESS %s: %0d READs in %0d cycles, %0d runs at the backend, slowest WRITE %0d cycles, longest backend pause with sectors held %0d cycles",
+             test_name, flood_reads, FLOOD_INTERVAL * FLOOD_INTERVALS, flood_runs, slowest, longest_quiet);
+    record_on = 0;
+    be_ready_pct = 100;
+    drain(60000);
+  endtask
+
+  // Each case starts from a core reset and reports its own verdict
+  task automatic run_case(string name);
+    int errors_before;
+    errors_before = errors;
+    $display("PROGRESS %s: case %s", test_name, name);
+    case (name)
+      "error": case_read_error();
+      "flood": case_read_flood();
+      default: fail($sformatf("unknown case %s", name));
+    endcase
+    if (errors == errors_before) begin
+      $display("CASE %s PASS", name);
+    end else begin
+      $display("CASE %s FAIL: %0d errors", name, errors - errors_before);
+    end
+    if (model.fatal || !model.idle_known) begin
+      core_reset(4, null, $sformatf("after the case %s", name));
+    end
+  endtask
+
+  task automatic test_cases();
+    string only;
+    error_limit = 200;
+    if ($value$plusargs("case=%s", only)) begin
+      run_case(only);
+    end else begin
+      run_case("error");
+      run_case("flood");
+    end
+  endtask
+
   // Run selection
 
-  // Each test runs in a process of its own
-  bit test_running = 0;
+  // Each test runs in a process of its own, started when the count of started tests changes
+  localparam string TEST_NAMES[15] = '{"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress",
+                                       "review", "window", "log", "hazard", "tail", "random", "cases"};
+
+  int test_started = 0;
   bit test_done = 0;
 
   initial begin : run_workload
-    wait (test_running);
-    if (test_name == "workload") begin
-      test_workload();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "workload") begin
+        test_workload();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_index
-    wait (test_running);
-    if (test_name == "index") begin
-      test_index();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "index") begin
+        test_index();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_rewrite
-    wait (test_running);
-    if (test_name == "rewrite") begin
-      test_rewrite();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "rewrite") begin
+        test_rewrite();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_throttle
-    wait (test_running);
-    if (test_name == "throttle") begin
-      test_throttle();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "throttle") begin
+        test_throttle();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_disable
-    wait (test_running);
-    if (test_name == "disable") begin
-      test_disable();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "disable") begin
+        test_disable();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_mbist
-    wait (test_running);
-    if (test_name == "mbist") begin
-      test_mbist();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "mbist") begin
+        test_mbist();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_reset
-    wait (test_running);
-    if (test_name == "reset") begin
-      test_reset();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "reset") begin
+        test_reset();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_stress
-    wait (test_running);
-    if (test_name == "stress") begin
-      test_stress();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "stress") begin
+        test_stress();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_review
-    wait (test_running);
-    if (test_name == "review") begin
-      test_review();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "review") begin
+        test_review();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_window
-    wait (test_running);
-    if (test_name == "window") begin
-      test_window();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "window") begin
+        test_window();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_log
-    wait (test_running);
-    if (test_name == "log") begin
-      test_log();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "log") begin
+        test_log();
+        test_done = 1;
+      end
     end
   end
 
   initial begin : run_hazard
-    wait (test_running);
-    if (test_name == "hazard") begin
-      test_hazard();
-      test_done = 1;
+    forever begin
+      @(test_started);
+      if (test_name == "hazard") begin
+        test_hazard();
+        test_done = 1;
+      end
     end
   end
 
-  initial begin : run_unknown
-    wait (test_running);
-    if (!(test_name inside {"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress", "review",
-                            "window", "log", "hazard"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      test_done = 1;
+  initial begin : run_tail
+    forever begin
+      @(test_started);
+      if (test_name == "tail") begin
+        test_tail();
+        test_done = 1;
+      end
     end
   end
+
+  initial begin : run_random
+    forever begin
+      @(test_started);
+      if (test_name == "random") begin
+        test_random();
+        test_done = 1;
+      end
+    end
+  end
+
+  initial begin : run_cases
+    forever begin
+      @(test_started);
+      if (test_name == "cases") begin
+        test_cases();
+        test_done = 1;
+      end
+    end
+  end
+
+  // Watchdog budget of one test, in cycles
+  function automatic longint unsigned test_cycles(string name);
+    case (name)
+      "workload": return 80000;
+      "mbist": return 700000;
+      "log": return 400000;
+      "review": return 600000;
+      "tail": return 400000;
+      default: return 150000;
+    endcase
+  endfunction
+
+  // Prepare the next test of a list: a core reset clears the journal and the model, and every
+  // knob goes back to its start. The TAP keeps its state.
+  task automatic next_test();
+    core_reset(4, null, "before the next test");
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+    host_pause_beat = -1;
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+    ar_ready_pct = 100;
+    r_gap_pct = 0;
+    b_gap_pct = 0;
+    latency_min = '{100, 100};
+    latency_max = '{150, 150};
+    b_latency_min = 100;
+    b_latency_max = 150;
+    be_ready_pct = 100;
+    be_release = 0;
+    be_release_armed = 0;
+    liveness_on = 0;
+    backend_paused = 0;
+    guard_on = 0;
+    watch_ar_on = 0;
+    abort_watch = 0;
+    bound_be_pct = 100;
+    bound_r_pct = 100;
+    bound_rsp_pct = 100;
+    bound_latency = 150;
+    bound_hold = 1024;
+    stall_limit = 30000;
+  endtask
 
   initial begin : main
     int seed;
+    string list;
+    string tests[$];
+    bit known;
+    bit fixed_watchdog;
     model = new();
     rst_n = 0;
     trst_n = 0;
@@ -2951,38 +4190,61 @@ module wcj_tb;
     ready_high_cycles = 0;
     capture_ready_high = 0;
     stall_limit = 30000;
-    test_running = 0;
     test_done = 0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+
+    // Take the tests of +test, a list separated by commas, run one after another
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    tests.push_back("");
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        tests.push_back("");
+      end else begin
+        tests[tests.size() - 1] = {tests[tests.size() - 1], list.substr(i, i)};
+      end
+    end
+    test_name = tests[0];
+    known = 1;
+    foreach (tests[i]) begin
+      if (!(tests[i] inside {TEST_NAMES})) begin
+        fail($sformatf("unknown test %s", tests[i]));
+        known = 0;
+      end
     end
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    case (test_name)
-      "workload": max_cycles = 80000;
-      "mbist": max_cycles = 700000;
-      "log": max_cycles = 400000;
-      "review": max_cycles = 600000;
-      default: max_cycles = 150000;
-    endcase
-    if ($value$plusargs("max_cycles=%d", max_cycles)) begin
+    max_cycles = test_cycles(tests[0]);
+    fixed_watchdog = $value$plusargs("max_cycles=%d", max_cycles);
+    if (fixed_watchdog) begin
       $display("PROGRESS %s: watchdog at %0d cycles", test_name, max_cycles);
     end
     $display("PROGRESS %s: start, clock period %0.4f ns", test_name, period_ns);
 
     power_on();
-    test_running = 1;
-    wait (test_done);
-    wait_all(20000);
-    $display("PROGRESS %s: %0d commands, %0d command beats, %0d response beats, %0d backend beats, %0d cycles", test_name,
+    for (int i = 0; i < tests.size() && known; i++) begin
+      if (i > 0) begin
+        test_name = tests[i];
+        $display("PROGRESS %s: start, test %0d of %0d", test_name, i + 1, tests.size());
+        next_test();
+        if (!fixed_watchdog) begin
+          max_cycles = cycle + test_cycles(test_name);
+        end
+      end
+      test_done = 0;
+      test_started++;
+      wait (test_done);
+      wait_all(20000);
+    end
+    $display("PROGRESS %s: %0d commands, %0d command beats, %0d response beats, %0d backend beats, %0d cycles", list,
              next_tag, cmd_beats, rsp_beats, be_beats, cycle);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in test %s", errors, list);
     end
     $finish;
   end
