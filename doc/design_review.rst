@@ -8,8 +8,9 @@ that they could show with a failing case (R1 to R13). A second review of the
 plan, after those fixes, found six more (S1 to S6). Faults found later by
 verification are added with their fix (R14 and on). R16 and R17 were found
 after release 1.1 and are fixed in release 1.2, which releases 1.0 and 1.1
-lack. Every fix below is in the plan, the interface specification or the
-microarchitecture.
+lack. R18 to R22 were found after release 1.2 and are settled in release 1.3,
+which releases 1.0 to 1.2 lack. R23 is open. Every fix below is in the plan,
+the interface specification or the microarchitecture.
 
 The last column names runs of the top-level testbench (``+test=NAME``),
 unless it names a protocol model, a sign-off check or a flow step. A model
@@ -164,6 +165,43 @@ where ``make model`` shows each fault stopped by its check.
      - minor
      - FORCED_COUNT counts a forced destage once, when the window takes the entry as a new forced entry or marks an entry that it holds as forced; the window gives the count, and the scanner's count register is removed. Fixed in release 1.2 by the functional ECO.
      - ``hazard`` run, FORCED_COUNT and RUN_COUNT exactly 1 after a held forced run that the bank asked for three times; the reference model checks every statistics counter exactly where it can know its value
+
+   * - R18
+     - reading of the RTL against the interface specification, after release 1.2
+     - LOG_SIZE 9, AGE_LIMIT 4, RUN_HOLD 4, ``be_ready`` held low. WRITE lba 0x100 count 8 (log sectors 0 to 7), and once its run waits at the backend the same WRITE again (sectors 8 to 15), then 128 uncovered READs back to back. The tail had taken marks of the read and gather start counts and waited for both 8-bit differences, ends less marks, to read below 128 in one cycle. The READs ran the read count 128 past its mark while the gather count waited, so TAIL stayed 0 after the run was sent and retired, and the 63rd of 70 later WRITEs never got its log space (``host_cmd_ready`` low for good). With 127 READs TAIL reads 0x10.
+     - serious
+     - Each count that has reached its mark is held as done for the rest of the wait. TAIL's movement is stated in the interface specification (Configuration registers).
+     - ``log,tail`` run: READs passing the mark while a run waits at the backend, gather members passing it while a READ's data is held, TAIL checked at every CFG_RD against the oldest sector in use, and the journal idle within a stated bound after enable clears; ``stress,random`` run, 15 seeds with a liveness bound on every command (seeds 1 to 1,600 outside CI, ``make bench-seeds``)
+   * - R19
+     - reading of the RTL against the interface specification, after release 1.2
+     - With the backend held and bucket 0x42 of bank 0 full, a fifth WRITE to it stalls, four READs fill bank 0's queue, and a WRITE that crosses from bank 0 into bank 1 waits in the parser. The commit latency assertion started bank 1's timer because it checked each bank's own request register, while the parser ends the packet only when every bank that it inserts into has room, and the simulation stopped near cycle 595.
+     - minor
+     - A write counts as uncontended only when every bank that it inserts into is free. The assertion alone changes.
+     - ``log,tail`` run, the failing case with the ports checked exactly; the commit latency assertion in every run
+   * - R20
+     - decision on a case that the reading of release 1.2 left open
+     - A READ of two covered sectors whose OK header has gone when the AXI4 read of its second sector returns SLVERR. The header left as soon as coverage was known, the data path ignores RRESP, so the READ was sent OK with the returned data in place of the sector's, and only later commands were answered FATAL.
+     - serious
+     - A READ's coverage reaches the response path only once all its data has arrived (``wcj_top``), so the error makes the journal fatal first and the READ is answered FATAL with no data. A READ with no covered sector is not held. Stated in the interface specification (Response packets, Requests that meet).
+     - ``hazard,cases`` run, read-error cases with the read data inverted on error responses: a lone READ answered FATAL, and a READ whose OK header left before the error sent in full
+   * - R21
+     - decision on a case that the reading of release 1.2 left open
+     - The register table gave RUN_HOLD in cycles, which reads as exact. The window counts an entry's wait in ticks of ``ceil(RUN_HOLD/8)`` cycles and expires it at the ninth tick, so RUN_HOLD 1024 releases a run 1,025 to 1,152 cycles after its entry entered the window.
+     - minor
+     - No design change. The rule and the bound on the run's header at the backend are stated in the interface specification (Configuration registers).
+     - window unit testbench, run ``holdbound`` (``make unit-window``, in CI): release 8P + 8 to 9P + 7 cycles after the insert, at every tick phase, for six RUN_HOLD values; the bound on the header at the backend is not checked at the ports
+   * - R22
+     - decision on a case that the reading of release 1.2 left open
+     - A READ every cycle to one index bank while destage runs retire entries from it. Lookups take the bank ahead of retires, so retires might be held without bound.
+     - minor
+     - No design change. At most four READs are in flight, so back-to-back READs are accepted at about 2 in 5 cycles and a retire waited at most 8 cycles. The interface specification states a bound of 32 cycles (Requests that meet), which an assertion in ``wcj_top`` checks.
+     - ``hazard,cases`` run, 20,000 cycles of back-to-back READs with runs retiring from the same bank and a WRITE every 2,000 cycles, each answered within 300 cycles and read back, TAIL moving; the retire-wait assertion in ``wcj_top`` in every run (seen to fire with retires held 40 cycles after each lookup)
+   * - R23
+     - testbench of release 1.3, with read data corrupted on every AXI4 error response
+     - A destage run is released and its gather read of the log returns SLVERR. The journal becomes fatal, but the run still goes out on the backend stream with the data that the log returned, and the backend stream has no way to mark it.
+     - serious
+     - Open. The interface specification does not yet say what the backend must do with a run that follows a fatal error; a fix changes the backend interface and is left to a later release.
+     - none yet; seen in the ``stress`` run with read data inverted on every error response (``backend run at lba 0x000006010, sector 1 beat 4 carries no payload beat``)
 
 Mutant survivors
 ----------------

@@ -269,7 +269,18 @@ head instead. Reads count from their first lookup, not from their AR. A retire
 finds its sectors by their log place, so a log sector that a run has read
 must not go to a new write before the run's retire has been written back.
 Reads and gathers each finish in their own order, so two start counters and
-two end counters suffice.
+two end counters suffice. When the tail decides a move, it takes both start
+counts as marks and waits until each end count has reached its mark. An end
+count that has reached its mark is held as done for the rest of the wait,
+because while the other count waits it can run 128 or more past its mark,
+and the 8-bit difference would then read as behind the mark again.
+
+A READ's coverage reaches ``wcj_host_tx`` only once its read has ended (all
+its R beats are in the assembly ring) or when it covers no sector. Reads end
+and hand over their coverage in dispatch order, so ``wcj_top`` counts reads
+ended less coverages taken, and the head's read has ended when that count is
+positive. An AXI4 read error sets ``fatal`` before the read ends, so the
+response path answers the READ FATAL and drops its data.
 
 Index commit latency
 --------------------
@@ -278,4 +289,7 @@ For a write that meets no contention, the bucket write-back cycle of its
 last insert is at most 8 cycles after the cycle in which the last beat of the
 write is accepted on ``host_cmd``: last-beat register, bank request (the
 wrappers' address registers), macro read, read register, stage 1, stage 2,
-write register, write. A concurrent assertion in ``wcj_top`` checks it.
+write register, write. A concurrent assertion in ``wcj_top`` checks it. A
+write that inserts into both banks is uncontended only when both banks are
+free, because the parser ends the packet only when every bank that it
+inserts into has room.

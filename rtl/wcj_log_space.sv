@@ -308,10 +308,19 @@ module wcj_log_space
   logic [PW-1:0] tail_target;
   logic [7:0] reads_mark;
   logic [7:0] gathers_mark;
+  logic reads_reached;
+  logic gathers_reached;
+  logic reads_done;
+  logic gathers_done;
   logic drained;
 
-  // The counters wrap, and fewer than 128 are ever in flight
-  assign drained = 8'(reads_ended - reads_mark) < 8'd128 && 8'(gathers_ended - gathers_mark) < 8'd128;
+  // The counters wrap, and fewer than 128 are ever in flight, so an end count
+  // reads as at or past its mark from the cycle it reaches it. Hold each
+  // counter's result once reached: while the other waits, this one can run
+  // 128 or more past its mark and would read as behind it again.
+  assign reads_reached = 8'(reads_ended - reads_mark) < 8'd128;
+  assign gathers_reached = 8'(gathers_ended - gathers_mark) < 8'd128;
+  assign drained = (reads_done || reads_reached) && (gathers_done || gathers_reached);
 
   always_ff @(posedge clk) begin
     if (rst || log_reset) begin
@@ -346,6 +355,17 @@ module wcj_log_space
       tail_target <= target;
       reads_mark <= reads_started;
       gathers_mark <= gathers_started;
+    end
+  end
+
+  // Remember each counter that has reached its mark during the wait
+  always_ff @(posedge clk) begin
+    if (rst || log_reset || tail_state != TAIL_WAIT) begin
+      reads_done <= 1'b0;
+      gathers_done <= 1'b0;
+    end else begin
+      reads_done <= reads_done || reads_reached;
+      gathers_done <= gathers_done || gathers_reached;
     end
   end
 

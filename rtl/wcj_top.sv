@@ -382,6 +382,8 @@ module wcj_top
   logic data_ready;
   logic [BEAT_W-1:0] data;
   logic read_end;
+  logic signed [3:0] reads_ahead;
+  logic read_complete;
   logic [1:0] assembly_bist_fail;
 
   wcj_read u_read (
@@ -405,7 +407,7 @@ module wcj_top
     .r_data(r_data),
     .r_last(r_last),
     .coverage_valid(coverage_valid),
-    .coverage_ready(coverage_ready),
+    .coverage_ready(coverage_ready && read_complete),
     .coverage(coverage),
     .data_valid(data_valid),
     .data_ready(data_ready),
@@ -414,6 +416,22 @@ module wcj_top
     .bist(bist),
     .bist_fail(assembly_bist_fail)
   );
+
+  // Hold a READ's coverage back from the response until all its data has
+  // arrived. An AXI4 read error makes the journal fatal before then, so the
+  // READ is answered FATAL and an OK header is never followed by bad data.
+  // Reads end and give their coverage in dispatch order, so the head's read
+  // has ended when more reads have ended than given their coverage. A READ
+  // without covered sectors has no data and is not held.
+  assign read_complete = reads_ahead > 4'sd0 || coverage == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_ahead <= '0;
+    end else begin
+      reads_ahead <= reads_ahead + 4'(read_end) - 4'(coverage_valid && coverage_ready && read_complete);
+    end
+  end
 
   // Configuration registers
   logic cfg_valid;
@@ -498,7 +516,7 @@ module wcj_top
     .write_durable(write_durable),
     .insert_done(insert_done),
     .fatal(fatal),
-    .coverage_valid(coverage_valid),
+    .coverage_valid(coverage_valid && read_complete),
     .coverage_ready(coverage_ready),
     .coverage(coverage),
     .data_valid(data_valid),
@@ -701,14 +719,16 @@ module wcj_top
   // after its last beat is accepted, that beat has reached the parser with
   // nothing queued ahead of it, the write is good, log space is available,
   // the response and write queues have room, no CFG_WR waits to take effect,
-  // the request register of each bank that it inserts into is free or holds
+  // the request register of every bank that it inserts into is free or holds
   // a lookup being taken, and those banks have no insert or retire in flight
   // and take none in that cycle. Its last insert must then be written back
   // within 8 cycles of the last beat, unless the bucket is full and a forced
-  // destage is asked for.
+  // destage is asked for. The parser ends a two-bank write only when both
+  // banks have room, so each bank's timer starts only when both are free.
   logic last_accepted;
   logic [1:0][2:0] bank_busy;
   logic [1:0][2:0] commit_timer;
+  logic [1:0] bank_free;
   logic uncontended;
 
   always_ff @(posedge clk) begin
@@ -728,8 +748,8 @@ module wcj_top
     logic stop;
 
     assign taking = (bank_req_valid[b] && bank_req_ready[b] && !bank_req[b].lookup) || (retire_valid[b] && retire_ready[b]);
-    assign start = uncontended && commit_banks[b] && (!bank_req_valid[b] || bank_req_ready[b])
-                && bank_busy[b] == 3'd0 && !taking;
+    assign bank_free[b] = (!bank_req_valid[b] || bank_req_ready[b]) && bank_busy[b] == 3'd0 && !taking;
+    assign start = uncontended && commit_banks[b] && (bank_free | ~commit_banks) == 2'b11;
     assign stop = insert_done[b] || force_valid[b];
 
     always_ff @(posedge clk) begin
@@ -753,6 +773,23 @@ module wcj_top
     end
 
     assert property (@(posedge clk) disable iff (rst) !(commit_timer[b] == 3'd1 && !stop));
+  end
+
+  // Retire wait. Lookups and inserts take a bank ahead of its retires, but at
+  // most four READs are in flight, so a waiting retire is taken within 32
+  // cycles.
+  for (genvar b = 0; b < 2; b++) begin : g_retire_wait
+    logic [5:0] waited;
+
+    always_ff @(posedge clk) begin
+      if (rst || !retire_valid[b] || retire_ready[b]) begin
+        waited <= '0;
+      end else begin
+        waited <= waited + 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) waited <= 6'd32);
   end
 
 endmodule
