@@ -1,10 +1,11 @@
 include = ["signoff/wcj_top.limits.toml", "signoff/wcj_top.power.toml", "signoff/wcj_top.common.toml"]
 design = "design.json"
 
-# The longest gate-level run, review on the routed netlist, took 451 to 471 s of CPU in the clean clone of release
-# 1.2, and 981 to 1,084 s (logged up to 1,159 s) on a machine loaded with other simulations, where one gave no verdict
-# within sign-off's time-out of 1,200 s; doubling every time-out gives 2,400 s, twice the slowest run seen
-patience = 2
+# The longest gate-level run of release 1.2, review on the routed netlist, took 451 to 471 s of CPU for 2.3 s at RTL,
+# and a loaded machine ran such runs up to 2.5 times slower (one logged 1,159 s against sign-off's time-out of
+# 1,200 s). The stress,random run takes 6.2 to 6.8 s at RTL, so near 1,400 s on the routed netlist by that ratio and
+# 3,500 s on a loaded machine; tripling every time-out gives 3,600 s
+patience = 3
 
 # Targets of the release: workload power with the SRAMs at their stated power, setup at the slow corner in the
 # functional and MBIST modes (5% of the period), and hold in every mode and corner (the margin that the chip's flat
