@@ -3200,13 +3200,15 @@ module wcj_tb;
   endtask
 
   // Under pressure the scanner offers the tail's segment only. With the tail in segment 0 of a
-  // log of 512 sectors, an unaged entry in segment 8 (pointer bit 6 set) stays in the journal,
-  // and once the tail moves into segment 8 the log is below three quarters full.
+  // log of 512 sectors, unaged entries in segment 8 (pointer bit 6 set) stay in the journal, and
+  // once the tail moves into segment 8 the log is below three quarters full. The four victims
+  // fill every way of bucket 0 of bank 1, so each way's segment compare meets one of them
+  // whatever the order of allocation.
   task automatic tail_pressure();
     wcj_cmd pin;
-    wcj_cmd victim;
+    wcj_cmd victims[4];
     longint unsigned start;
-    $display("PROGRESS %s: a log of 512 sectors three quarters full, tail in segment 0, an unaged entry in segment 8",
+    $display("PROGRESS %s: a log of 512 sectors three quarters full, tail in segment 0, four unaged entries in segment 8",
              test_name);
     setup_log(9, 40'hA_0020_0000, 20'hF_FFFF, 16);
     directed_bounds();
@@ -3214,11 +3216,14 @@ module wcj_tb;
     pin = make_write(36'h0_0031_0000, 1);
     send(pin);
 
-    // Seven fillers skip to segment 1 and end at sector 64, forty more start at 72 and end at 392
+    // Seven fillers skip to segment 1 and end at sector 64, the victims take sectors 64 to 67,
+    // forty more fillers start at 72 and end at 392
     for (int i = 0; i < 47; i++) begin
       if (i == 7) begin
-        victim = make_write(36'h0_0033_0000, 1);
-        send(victim);
+        foreach (victims[k]) begin
+          victims[k] = make_write(36'h0_0033_0010 + 36'(k) * 36'h2000, 1);
+          send(victims[k]);
+        end
       end
       send(make_write(36'h0_0032_0000, 8));
       while (send_queue.size() > 2) begin
@@ -3229,8 +3234,14 @@ module wcj_tb;
     if (model.head != 21'd392) begin
       fail($sformatf("the case was not set up: HEAD 0x%0h, expected 0x188", model.head));
     end
+    foreach (victims[k]) begin
+      longint unsigned sector = model.base_sector() + 64 + longint'(k);
+      if (!model.log_map.exists(sector) || model.log_map[sector].serial != victims[k].serial) begin
+        fail($sformatf("the case was not set up: %s is not at log sector %0d", victims[k].name(), 64 + k));
+      end
+    end
 
-    // Let the scanner pass every bucket while the backend holds the tail's run
+    // Hold the tail's run at the backend for more than two scans of every bucket, then release it
     tick(2 * SWEEP_CYCLES);
     be_ready_pct = 100;
     start = cycle;
@@ -3242,11 +3253,13 @@ module wcj_tb;
       end
     end
     tick(SWEEP_CYCLES);
-    if (backend_time.exists(longint'(victim.lba))) begin
-      fail($sformatf("%s reached the backend, though it has not aged and lay outside the tail's segment while the log was 75%% full",
-                     victim.name()));
+    foreach (victims[k]) begin
+      if (model.backend_has(longint'(victims[k].lba), victims[k].serial)) begin
+        fail($sformatf("%s reached the backend, though it has not aged and lay outside the tail's segment while the log was 75%% full",
+                       victims[k].name()));
+      end
     end
-    settled_pointers("tail in the victim's segment");
+    settled_pointers("tail in the victims' segment");
     drain(int'(liveness_bound(model.held_sectors())));
   endtask
 
