@@ -206,6 +206,17 @@ where ``make model`` shows each fault stopped by its check.
 Mutant survivors
 ----------------
 
+At release 1.3 sign-off's mutant check catches 29 of its 30 mutants and 19
+of 20 in control logic, and 30 of 30 once the tail run's pressure case holds
+an unaged entry in every way of one bucket. The MBIST run now clears a word
+in chosen macros and checks every fail bit, which catches the BIST request
+bits of the index wrappers that survived release 1.2's draw, the
+synchroniser of MBIST_STATUS bit 11, and the never-taken abort arm of
+``req_q`` in ``wcj_mbist`` (all four fail ``test=mbist`` in the release's
+run). The one survivor left, ``!offer_valid_q`` stuck at 0 in the age
+scanner's ``slot_free``, is mutant 94 of the table below. The rest of this section
+answers the draw of the frozen RTL of release 1.0.
+
 Sign-off's mutant check of the frozen RTL catches 46 of its 50 mutants (28 of
 30 over all modules, 18 of 20 in control logic). The four survivors are
 answered below. Three of them show only when an SRAM fails, which no run of

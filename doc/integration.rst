@@ -8,29 +8,40 @@ tile's process and temperature monitor. Ports, packets, registers and the
 behaviour of each reset are specified in *Kutztown-WCJ interface*. These notes
 say what the chip must provide around the block.
 
-Release 1.2 is a functional ECO on the routed layout of release 1.1. Its
-ports, pins and outline are those of release 1.1, which sign-off's frozen
-comparison holds, and the ECO leaves the power grid, the bumps and the
-keep-out alone, so a chip floorplan made for release 1.1 stands. Two
-behaviours change at the ports: an MBIST start through the TAP is refused while the host
-interface is busy, and FORCED_COUNT counts each forced destage once
-(*Kutztown-WCJ interface*, sections Test access port and Registers). Releases
-1.0 and 1.1 lack both fixes, so a chip that holds either must not start MBIST
-while the host has commands or responses in flight.
+Release 1.3 is laid out afresh from fixed RTL by the released flow. Its
+ports, pin order, outline, bumps, keep-out and power grid are those of
+releases 1.1 and 1.2, so a chip floorplan made for release 1.1 stands, but
+the cells and wires inside are new. Three behaviours change at the ports
+(*Kutztown-WCJ interface*, sections Response packets, Configuration
+registers and Requests that meet):
 
-The timing at the ports moved little. Setup at SS is unchanged at +70.6 ps,
-and the worst hold at FF fell from +9.9 ps to +9.1 ps, at the input
-``axi_rdata[11]``, outside the logic that the ECO changed, so the chip has
-0.8 ps less hold margin at that input. The hand-off views of release 1.2 (``make
-handoff``) read back as those of release 1.1 did: the LEF, the netlist
-equivalence, the timing read-back and the TT and FF models pass, and at SS the
-model gives 69.39 ps of setup at ``host_cmd_ready`` against the flat block's
-70.61 ps, 1.22 ps against the tolerance of 1.0 ps.
+- The log tail no longer stops after 128 READs pass a waiting destage run,
+  so log space is always reused once free. In releases 1.0 to 1.2 that case
+  leaves a WRITE unanswered and ``host_cmd_ready`` low until a core reset, so
+  a chip that holds one of them must not let a core issue 128 or more READs
+  while the backend holds a run.
+- A READ with covered sectors is answered only once all its data has arrived
+  from the log, so its response header comes later than in release 1.2 by up
+  to the time that its log reads take. When an AXI4 read for it fails, it is
+  answered FATAL with no data instead of OK with the data returned.
+- RUN_HOLD is counted in eighths of its value, within 9/8, as stated.
+
+A destage run whose log read fails still reaches the backend with the data
+returned, and the backend stream cannot mark it (design review table, R23).
+Treat the runs after a fatal error of the journal as suspect.
+
+The timing at the ports moved a little. Setup at SS is +77.3 ps (+70.6 ps in
+release 1.2), and the worst hold at FF is +5.9 ps, at the input
+``host_cmd_data[33]``, against +9.1 ps at ``axi_rdata[11]`` in release 1.2,
+so the chip has 3.2 ps less hold margin at the inputs than before. The
+hand-off views of release 1.3 (``make handoff``) read back in full: the LEF,
+the netlist equivalence, the timing read-back and the timing models at SS,
+TT and FF, each within 1.0 ps of sign-off at every port.
 
 Each figure measured on a layout is given once, with the run that it comes
-from. The figures under Figures come from the whole sign-off of release 1.2
-and the routed layout that it judged (record *Release 1.2*). The figures of
-releases 1.0 and 1.1 are in their records.
+from. The figures under Figures come from the whole sign-off of release 1.3
+and the routed layout that it judged (record *Release 1.3*). The figures of
+releases 1.0 to 1.2 are in their records.
 
 Outline
 -------
@@ -611,48 +622,48 @@ Liberty, so the power and IR figures do not rest on their timing view, but
 they are estimates as well, since no characterised SRAM power stands behind
 them.
 
-.. list-table:: Figures of release 1.2 (whole sign-off of a clean clone of commit ``52a1377``, and the target check and IR report after it)
+.. list-table:: Figures of release 1.3 (whole sign-off of a clean clone of commit ``d8bee68``, and the target check and IR report after it)
    :header-rows: 1
 
    * - Figure
      - Value
      - Estimate
    * - setup WNS, SS, func and mbist
-     - +70.6 ps
+     - +77.3 ps
      - yes, SRAM timing
    * - hold WNS, FF
-     - +9.1 ps, every mode (an input, ``axi_rdata[11]``; +9.9 ps in release 1.1)
+     - +5.9 ps, every mode (an input, ``host_cmd_data[33]``; +9.1 ps in release 1.2)
      - yes, SRAM timing
    * - port budgets, every mode
      - met
      - no
    * - ``clk`` insertion at the registers, SS, and register skew
-     - 392.3 to 466.4 ps, 74.1 ps
+     - 302.3 to 372.3 ps, 70.0 ps
      - no
    * - port registers from the mean arrival, worst
-     - 29.2 ps (window 45 ps)
+     - 27.4 ps (window 45 ps)
      - no
    * - workload power, SS
-     - 107.7 mW
+     - 107.6 mW
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VDD
-     - 14.12 mV, 2.24%
+     - 13.87 mV, 2.20%
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VSS
-     - 13.16 mV, 2.09%
+     - 12.99 mV, 2.06%
      - yes, SRAM power
    * - left for the chip at 1.25 times, VDD
-     - 4.78 mV, 0.76% (18.9 - 14.12 mV)
+     - 5.03 mV, 0.80% (18.9 - 13.87 mV)
      - yes, SRAM power
    * - left for the chip at 1.25 times, VSS
-     - 5.74 mV, 0.91% (18.9 - 13.16 mV)
+     - 5.91 mV, 0.94% (18.9 - 12.99 mV)
      - yes, SRAM power
    * - mean current a bump at 1.25 times, VDD and VSS
-     - 19 mA and 16 mA (134.6 mW at 0.63 V over 11 and 13 bumps)
+     - 19 mA and 16 mA (134.5 mW at 0.63 V over 11 and 13 bumps)
      - yes, SRAM power
    * - scan chains
-     - 16 chains of 1,461 (chains 0 to 3 and 8) or 1,462 flops, 23,387 flops in all (chain 8 lost the register that the ECO removed)
+     - 16 chains of 1,462 flops (chain 15: 1,463), 23,393 flops in all
      - no
    * - worst slew, SS
-     - 293.0 ps (limit 320 ps), at an SRAM clock buffer
+     - 258.4 ps (limit 320 ps), at a repair buffer (``rebuffer2320``)
      - no

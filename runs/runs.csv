@@ -69,3 +69,10 @@ r12_eco_clean_52a1377,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1
 r12_ci_52a1377,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1_2.rst
 r12_clean_52a1377,37b3ef9,16,whole sign-off,95706,70.6,,9.1,0,0,,release_1_2.rst
 r12_ci_e1d6823,37b3ef9,16,eco final,95706,50.4,0,11.1,0,0,41853,release_1_2.rst
+r13_tail_fix_only,uncommitted (tail fix only),16,final,92957,88.3,0,11.0,0,0,41664,release_1_3.rst
+r13_fixed_eco_stop_clk,fcca488,16,eco (stopped),,,,,0,0,,release_1_3.rst
+r13_fixed_eco_stop_one_load,fcca488,16,eco (stopped),,,,,0,0,,release_1_3.rst
+r13_fixed_8ec65fc,fcca488,16,final,95643,71.2,0,11.1,0,0,41875,release_1_3.rst
+r13_partial_signoff,fcca488,16,sign-off timing and layout checks,95643,77.3,,5.9,0,,,release_1_3.rst
+r13_ci_d8bee68,d8bee68,16,final,95643,71.2,0,11.1,0,0,41875,release_1_3.rst
+r13_clean_d8bee68,d8bee68,16,whole sign-off,95643,77.3,,5.9,0,0,,release_1_3.rst
