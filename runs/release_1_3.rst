@@ -275,3 +275,18 @@ Before and after
 
 What was not run: the sharper pressure case on the netlists (its commit came
 after the sign-off), and the new tests on release 1.2's routed netlist.
+
+Release bars
+------------
+
+``signoff run signoff/wcj_top.toml --release -j 8`` on the same clone, after
+the whole sign-off, passed::
+
+  PASS  mutants      2 of 2 items passed, 4017 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS wcj_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI on a clean clone of ``0822863`` (the sharper pressure case and these
+records) passed fourteen of fourteen steps in 1,356 s, and its mutant check
+left only survivor 95.

@@ -76,3 +76,4 @@ r13_fixed_8ec65fc,fcca488,16,final,95643,71.2,0,11.1,0,0,41875,release_1_3.rst
 r13_partial_signoff,fcca488,16,sign-off timing and layout checks,95643,77.3,,5.9,0,,,release_1_3.rst
 r13_ci_d8bee68,d8bee68,16,final,95643,71.2,0,11.1,0,0,41875,release_1_3.rst
 r13_clean_d8bee68,d8bee68,16,whole sign-off,95643,77.3,,5.9,0,0,,release_1_3.rst
+r13_ci_0822863,d8bee68,16,final,95643,71.2,0,11.1,0,0,41875,release_1_3.rst
