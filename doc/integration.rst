@@ -206,8 +206,8 @@ and Test access port).
      - clears the journal, drops acknowledged writes that were not destaged and every partly sent packet, aborts a running MBIST
      - every handshake output is low from the fall of ``rst_n``, and the first transfer can take place on the 262nd rising edge of ``clk`` after it rises
    * - ``trst_n``
-     - returns the TAP to Test-Logic-Reset, clears MBIST_CTRL, aborts a running MBIST
-     - nothing, unless an MBIST was aborted, in which case ``host_cmd_ready`` is low until the index clear after it ends (by the 263rd rising edge of ``clk`` after ``trst_n`` falls)
+     - returns the TAP to Test-Logic-Reset, clears MBIST_CTRL, aborts a March that is still making its accesses and lets one past its last access complete
+     - nothing, unless MBIST was running, in which case ``host_cmd_ready`` is low until the index clear after the March ends, and high again by the 263rd rising edge of ``clk`` after ``trst_n`` falls after an abort, or by the 270th when the March completes
 
 Keep ``clk`` running while ``rst_n`` is low and for the 262 cycles after it
 rises, because the core takes the synchronised reset on clock edges and then
@@ -426,9 +426,10 @@ and in a chain of the eight tiles each is found by its position.
 5. Shift ``run`` = 0 under MBIST_CTRL, which readies the next start.
 
 A March takes about 2,600 core cycles (10 accesses to each of 256 words),
-under 3 us. Clearing ``run``, ``trst_n`` or a core reset aborts it. The index
-clear follows every end of MBIST, and ``host_cmd_ready`` is low until it has
-finished.
+under 3 us. A core reset aborts it at any point. Clearing ``run`` or asserting
+``trst_n`` aborts it while it is still making its accesses, and after its last
+access lets it complete with ``done`` set. The index clear follows every end
+of MBIST, and ``host_cmd_ready`` is low until it has finished.
 
 Hand-off views
 --------------

@@ -521,10 +521,11 @@ host, the NoC port and the backend share ``rst_n`` with the block, so their
 own state is reset with it. A core reset also aborts a running MBIST and
 holds the BIST select off until a new start command from the TAP.
 
-``trst_n`` resets the TAP alone. The TAP goes to Test-Logic-Reset, its
-MBIST_CTRL register clears, and a running MBIST is aborted. Functional
-traffic does not see it, apart from ``host_cmd_ready`` being low until the
-index clear that follows the abort has finished.
+``trst_n`` resets the TAP alone. The TAP goes to Test-Logic-Reset and its
+MBIST_CTRL register clears, which acts on a running MBIST as clearing ``run``
+does (see Test access port). Functional traffic does not see it, apart from
+``host_cmd_ready`` being low until the index clear that follows the end of
+MBIST has finished.
 
 Test access port
 ----------------
@@ -560,15 +561,20 @@ So a start is refused while the host holds ``host_rsp_ready`` low on a
 response, and while a WRITE's payload sits in the staging SRAMs, whatever
 commands are ahead of it. ``STATUS.idle`` does not include the host interface,
 because the CFG_RD that reads STATUS is itself a command in flight. A refused
-start changes nothing else. Clearing ``run`` during a March aborts it. MBIST runs
-March C- on all 22 SRAMs at the core clock. While MBIST runs, and until the
-index clear that follows its end, ``STATUS.bist_busy`` is set and
-``host_cmd_ready`` is low. The index clear follows every end of MBIST,
-complete or aborted, so no March pattern is ever read as an extent. After an
+start changes nothing else. MBIST runs March C- on all 22 SRAMs at the core
+clock. While MBIST runs, and until the index clear that follows its end,
+``STATUS.bist_busy`` is set and ``host_cmd_ready`` is low. The index clear
+follows every end of MBIST, complete or aborted, so no March pattern is ever
+read as an extent.
+
+Clearing ``run`` while the March is making its accesses aborts it, and so does
+asserting ``trst_n``, which clears ``run``. A clear that reaches the core after
+the last access lets the March complete with ``done`` set. After an
 abort, ``host_cmd_ready`` is high again by the 263rd rising edge of ``clk``
 after ``trst_n`` falls or after the falling edge of ``tck`` in Update-DR that
-clears ``run``. The status bits cross from the core clock and are stable once
-``done`` is set.
+clears ``run``. After a clear that lets the March complete, it is high again
+by the 270th such edge. The status bits cross from the core clock and are
+stable once ``done`` is set.
 
 ``busy`` is ``STATUS.bist_busy``. ``done`` is set when a March completes, and
 ``fail`` is then set if any SRAM fail bit is. A start clears ``done``,
