@@ -237,7 +237,7 @@ space is allocated, no AXI4 write is issued and the index is not changed.
      - packet dropped, nothing changed
    * - journal fatal after an AXI4 error
      - FATAL (5)
-     - nothing changed; CFG_RD still returns the register's value
+     - nothing changed, except for a WRITE as under Requests that meet, and a CFG_RD still returns the register's value
    * - WRITE or READ while ``CTRL.enable`` is clear
      - DISABLED (3)
      - nothing changed
@@ -291,6 +291,10 @@ arrived from the log. When an AXI4 read for it returns an error (RRESP other
 than OKAY), the journal becomes fatal before its header can leave, and the
 READ is answered FATAL with no data beats. An OK header is therefore always
 followed by the data as written.
+
+The block forms a response header once the command can be answered and every
+earlier header has been formed, and it holds at most two formed beats that the
+host has not yet taken.
 
 Backend runs
 ------------
@@ -356,7 +360,7 @@ Registers are 64 bits wide and reached by CFG_WR and CFG_RD.
    * - 0x02
      - STATUS
      - RO
-     - 0
+     - 0x1
      - bit 0 ``idle``, bit 1 ``fatal``, bit 2 ``bist_busy``, bit 3 ``log_full``
    * - 0x03
      - LOG_BASE
@@ -424,21 +428,34 @@ Registers are 64 bits wide and reached by CFG_WR and CFG_RD.
      - 0
      - bits 31:0, responses with a status other than OK
 
+A CFG_WR ignores the bits outside its register's field, and a CFG_RD returns
+them as 0. LOG_SIZE is checked on its whole value, and a value outside 9 to 20
+is answered BAD_REQUEST. A CFG_RD of an address with no register is answered
+OK with data 0. A CFG_WR to LOG_BASE or LOG_SIZE is accepted only while
+``enable`` is clear and the journal is idle, and it sets HEAD, TAIL and
+DURABLE to 0.
+
+A CFG_RD samples its register, and a CFG_WR takes effect, when its response
+header is formed, which is in command order. Commands after a CFG_WR wait
+until it has taken effect, so CTRL, LOG_BASE, LOG_SIZE, AGE_LIMIT and RUN_HOLD
+read as in command order. Commands after a CFG_RD do not wait for it, so
+STATUS, HEAD, TAIL, DURABLE, RUN_COUNT, DESTAGE_COUNT and FORCED_COUNT can
+include the effect of commands sent after it. For example, a CFG_RD of HEAD
+behind a WRITE that waits for its B response can count the sectors of WRITEs
+sent after the CFG_RD.
+
 Pointers in HEAD, TAIL and DURABLE count modulo ``2^(LOG_SIZE+1)``, so a full
-ring and an empty one differ in the wrap bit. A CFG_WR to CTRL, AGE_LIMIT or
-RUN_HOLD takes effect for the commands after it. A CFG_WR to LOG_BASE or
-LOG_SIZE is accepted only while ``enable`` is clear and the journal is idle,
-and it sets HEAD, TAIL and DURABLE to 0. LOG_SIZE values outside 9 to 20 are
-answered BAD_REQUEST.
+ring and an empty one differ in the wrap bit. Their values are free while the
+journal is fatal.
 
 The journal is idle when every READ and WRITE accepted before has been
 answered, the index, the destage window and the gather buffer are empty,
 HEAD, TAIL and DURABLE are equal, and no AXI4 transaction is outstanding.
 ``STATUS.idle`` shows that state. While ``enable`` is clear, every entry
-counts as aged, so the journal drains to idle by itself. While no commands are
-in flight and the destage window has room, the journal checks every entry for
-age at least once every 3,600 cycles. ``log_full`` is set while a write waits
-for log space.
+counts as aged, so the journal drains to idle by itself. ``log_full`` is set
+while a write waits for log space. Commands behind that write wait with it,
+so only a CFG_RD sent ahead of the write reads ``log_full`` as 1, when its
+header is formed while the write waits.
 
 TAIL moves forward one log segment at a time. A segment is a 64th of the ring,
 ``2^(LOG_SIZE-6)`` sectors. Once the segment that holds TAIL contains no entry
@@ -448,6 +465,17 @@ until its payload is durable and indexed). Before each step the journal waits
 until every READ and every gather transfer from the log that had started when
 the step was decided has its data. It waits for none that start later, however
 many of them pass meanwhile, so freed log space is always reused.
+
+Besides the entries that AGE_LIMIT ages, every entry in TAIL's segment ages
+once HEAD is at least ``3 * 2^(LOG_SIZE-2)`` sectors ahead of TAIL (the log is
+75% full). While no commands are in flight and the destage window has room,
+the journal checks every entry for age at least once every 3,600 cycles, in
+one pass over the index. No entry outside TAIL's segment is ever more than
+``2^LOG_SIZE - 2^(LOG_SIZE-6)`` sectors behind HEAD, so AGE_LIMIT must be below
+that for entries to age by it. At or above it, which includes the reset value
+4096 for LOG_SIZE 9 to 12, entries age only by the 75% rule. Once the log is
+75% full the journal then takes writes at about one segment per pass (64
+sectors per 3,600 cycles at LOG_SIZE 12), a fraction of the line rate.
 
 The destage window measures an entry's wait in ticks of one free-running
 counter. It ticks once every ``P = ceil(RUN_HOLD/8)`` cycles, and every cycle
@@ -496,7 +524,7 @@ Requests that meet
    * - MBIST start during traffic or with data held
      - refused; ``MBIST_STATUS.refused`` is set (the rule is under Test access port)
    * - AXI4 error response
-     - the journal becomes fatal: every pending and later command is answered FATAL until a core reset, a READ whose data was being read included; a READ whose OK header has left already had all its data and is sent in full
+     - the journal becomes fatal until a core reset. Every command whose response header is formed after that is answered FATAL, unless its opcode, count or length is bad (BAD_REQUEST or FRAMING). A CFG_WR answered FATAL has no effect, while a WRITE answered FATAL can still have been written to the log and indexed, and can reach the backend. A response formed before the error keeps its status, so up to two responses that the host has not yet taken can still be OK, and a READ whose OK header was formed sends all its data as written
    * - back-to-back READs while a destage run retires its entries from the same index bank
      - lookups take the bank ahead of retires, but at most four READs are in flight, so the bank has free cycles and each retire waits at most 32 cycles; READs never hold destage, log reuse or a later WRITE without bound, and a WRITE is never passed by a later READ in the bank
 
