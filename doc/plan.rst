@@ -338,8 +338,8 @@ Live counts change only by the difference between the forwarded bucket and
 the bucket written back, so a retire that loses a race with an insert never
 counts a sector twice.
 
-An AXI4 error response makes the journal fatal. Every pending and later
-command is then answered with FATAL until a core reset. WRITE and READ are
+An AXI4 error response makes the journal fatal. Every command whose response
+header is formed after it is answered FATAL until a core reset. WRITE and READ are
 served only while ``CTRL.enable`` is set. CFG_WR to ``LOG_BASE`` or
 ``LOG_SIZE``, and an MBIST start, are refused unless the journal is disabled
 and idle.
@@ -468,8 +468,8 @@ off the chains, and stay low until the index clear has finished. A core reset
 clears the journal, aborts a running MBIST and holds the BIST select off until
 a new start command arrives from the TAP. ``trst_n`` resets the TAP
 asynchronously, and the TAP flops are not on the chains. A TAP reset aborts a
-running MBIST, which functional traffic does not see apart from
-``host_cmd_ready``.
+March that is still making its accesses, which functional traffic does not
+see apart from ``host_cmd_ready``.
 
 The index clear writes zero to all 256 sets of both banks, one set a cycle. It
 follows every core reset and every end of MBIST, complete or aborted, so that
