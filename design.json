@@ -60,7 +60,7 @@
       "+test=review",
       "+test=window",
       "+test=log,tail",
-      "+test=hazard,cases"
+      "+test=hazard,cases,mbist_race"
     ]
   },
   "spec": "doc/interface.rst",

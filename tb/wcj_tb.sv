@@ -2917,6 +2917,191 @@ module wcj_tb;
     read_counters();
   endtask
 
+  // MBIST start against a one-beat command on the edges around the start edge
+
+  // host_cmd_ready and host_cmd_valid by edge label while a start is watched
+  bit race_watch = 0;
+  bit race_ready[longint unsigned];
+  bit race_valid[longint unsigned];
+
+  // Sample on the falling edge of clk, where cycle already holds the label of the next rising edge
+  always @(negedge clk) begin : race_monitor
+    if (race_watch) begin
+      race_ready[cycle] = host_cmd_ready === 1'b1;
+      race_valid[cycle] = host_cmd_valid === 1'b1;
+    end
+  end
+
+  // A March C- makes ten passes over 256 words at one access a cycle, and the index clear follows
+  localparam int RACE_CLOSED_MIN = 2560;
+  localparam int RACE_CLOSED_MAX = 6000;
+
+  // Number an edge from the Update-DR fall, edge 1 being the first after it, and 0 for none
+  function automatic longint race_edge(longint unsigned label, longint unsigned first);
+    return (label == 0) ? 0 : longint'(label - first) + 1;
+  endfunction
+
+  // Describe where the command port closed and reopened
+  function automatic string race_port_text(int closed, longint unsigned closed_from, longint unsigned reopened,
+                                           longint unsigned last, longint unsigned first);
+    if (closed == 0) begin
+      return $sformatf("host_cmd_ready high on edges 1 to %0d", race_edge(last, first));
+    end
+    if (reopened == 0) begin
+      return $sformatf("host_cmd_ready low on %0d edges from edge %0d and still low on edge %0d, the last one watched",
+                       closed, race_edge(closed_from, first), race_edge(last, first));
+    end
+    return $sformatf("host_cmd_ready low on %0d edges from edge %0d, high again on edge %0d", closed,
+                     race_edge(closed_from, first), race_edge(reopened, first));
+  endfunction
+
+  // One case: after a core reset, raise run with a one-beat command offered from edge k, where
+  // edge 1 is the first rising edge of clk after the Update-DR fall of TCK. A start is decided on
+  // edge 3 and checked again on edge 4 with the port closed, so a beat taken on edges 1 to 3 must
+  // make it refused, and a beat offered later must wait for the March and the index clear.
+  task automatic mbist_race_case(int kind, int k);
+    wcj_cmd c;
+    bit [63:0] age;
+    bit [63:0] value;
+    bit [25:0] status;
+    bit [25:0] expected_status;
+    bit [3:0] expected;
+    bit previous;
+    longint unsigned first;
+    longint unsigned label;
+    longint unsigned closed_from;
+    longint unsigned reopened;
+    longint unsigned taken_edge;
+    longint unsigned last_edge;
+    int closed;
+    int falls;
+    string what;
+    string port;
+
+    // Start disabled and idle, with MBIST_STATUS cleared by the reset and run low
+    core_reset(4, null, $sformatf("before start race case %0d at edge %0d", kind, k));
+    host_gap_pct = 0;
+    host_pause_beat = -1;
+    rsp_ready_pct = 100;
+    check_disabled_idle();
+
+    // Build the command
+    age = 64'(20'h0_0A00 + 20'(16 * kind + k));
+    case (kind)
+      0: c = make_cfg_read(REG_STATUS);
+      1: c = make_cfg_write(REG_AGE_LIMIT, age);
+      default: c = make_write(36'h0_0012_3700 + 36'(16 * k), 1);
+    endcase
+    what = $sformatf("%s offered from edge %0d", c.name(), k);
+    expected = (kind == 2) ? ST_DISABLED : ST_OK;
+    expected_status = (k <= 3) ? 26'h8 : 26'h2;
+
+    // Raise run and offer the beat from edge k
+    race_ready.delete();
+    race_valid.delete();
+    fork
+      begin
+        @(dr_update_next);
+        race_watch = 1;
+      end
+      send_before_update(c, k - 1, 0);
+    join_none
+    tap_mbist_run(1);
+    first = dr_update_cycle;
+    wait_done(c, 20000);
+    tap_mbist_status(status);
+    race_watch = 0;
+    if (!race_valid.exists(first + longint'(k) - 2) || race_valid[first + longint'(k) - 2]
+        || !race_valid[first + longint'(k) - 1]) begin
+      fail($sformatf("the case was not set up: %s was not first offered on edge %0d", what, k));
+    end
+
+    // Find where the command port closed and reopened
+    closed = 0;
+    falls = 0;
+    closed_from = 0;
+    reopened = 0;
+    previous = 1;
+    for (label = first; race_ready.exists(label); label++) begin
+      if (!race_ready[label]) begin
+        closed++;
+        if (previous) begin
+          falls++;
+          if (falls == 1) begin
+            closed_from = label;
+          end
+        end
+      end else if (!previous && reopened == 0) begin
+        reopened = label;
+      end
+      previous = race_ready[label];
+    end
+    port = race_port_text(closed, closed_from, reopened, label - 1, first);
+
+    // Check host_cmd_ready around the start
+    if (k <= 2 && closed != 0) begin
+      fail($sformatf("%s: %s, expected high throughout for a refused start", what, port));
+    end
+    if (k == 3 && (closed != 1 || closed_from != first + 3)) begin
+      fail($sformatf("%s: %s, expected low on edge 4 alone", what, port));
+    end
+    if (k >= 4) begin
+      if (falls != 1 || closed_from != first + 3 || reopened == 0
+          || reopened - closed_from < longint'(RACE_CLOSED_MIN) || reopened - closed_from > longint'(RACE_CLOSED_MAX)) begin
+        fail($sformatf("%s: %s, falling %0d times, expected low from edge 4 for %0d to %0d edges", what, port, falls,
+                       RACE_CLOSED_MIN, RACE_CLOSED_MAX));
+      end
+    end
+
+    // Check the edges that took the command
+    taken_edge = (k <= 3) ? first + longint'(k) - 1 : reopened;
+    if (c.header_at != taken_edge) begin
+      fail($sformatf("%s taken on edge %0d, expected edge %0d", what, race_edge(c.header_at, first),
+                     race_edge(taken_edge, first)));
+    end
+    last_edge = c.header_at + ((kind == 2) ? 16 : 0) + ((kind == 2 && k == 3) ? 1 : 0);
+    if (kind == 2 && c.processed_at != last_edge) begin
+      fail($sformatf("%s: last payload beat taken on edge %0d, expected edge %0d", what, race_edge(c.processed_at, first),
+                     race_edge(last_edge, first)));
+    end
+
+    // Check the response and MBIST_STATUS
+    if (!c.done || c.got_status != expected) begin
+      fail($sformatf("%s answered %s, expected %s", what, c.done ? status_name(c.got_status) : "nothing",
+                     status_name(expected)));
+    end
+    if (kind == 0 && c.got_data != 64'h1) begin
+      fail($sformatf("%s returned STATUS 0x%0h, expected 0x1 (idle, bist_busy clear)", what, c.got_data));
+    end
+    if (status != expected_status) begin
+      fail($sformatf("%s: MBIST_STATUS %s, expected %s", what, mbist_text(status), mbist_text(expected_status)));
+    end
+    if (kind == 1) begin
+      cfg_read(REG_AGE_LIMIT, value);
+      if (value != age) begin
+        fail($sformatf("%s: AGE_LIMIT reads 0x%0h after the CFG_WR", what, value));
+      end
+    end
+    $display("PROGRESS %s: %s taken on edge %0d, answered %s on edge %0d, %s: %s", test_name, what,
+             race_edge(c.header_at, first), c.done ? status_name(c.got_status) : "nothing", race_edge(c.answered_at, first),
+             port, mbist_text(status));
+  endtask
+
+  // Sweep edges 1 to 6 for a CFG_RD of STATUS, a CFG_WR of AGE_LIMIT and a one-sector WRITE header
+  task automatic test_mbist_race();
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+
+    // Let every case report on a faulty block
+    error_limit = 80;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 1; k <= 6; k++) begin
+        mbist_race_case(kind, k);
+      end
+    end
+    tap_mbist_run(0);
+  endtask
+
   // Every macro written and read by the March
 
   // Instance of each macro, by its fail bit less 4, as the end of its path
@@ -3981,8 +4166,8 @@ module wcj_tb;
   // Run selection
 
   // Each test runs in a process of its own, started when the count of started tests changes
-  localparam string TEST_NAMES[15] = '{"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress",
-                                       "review", "window", "log", "hazard", "tail", "random", "cases"};
+  localparam string TEST_NAMES[16] = '{"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress",
+                                       "review", "window", "log", "hazard", "tail", "random", "cases", "mbist_race"};
 
   int test_started = 0;
   bit test_done = 0;
@@ -4132,6 +4317,16 @@ module wcj_tb;
       @(test_started);
       if (test_name == "cases") begin
         test_cases();
+        test_done = 1;
+      end
+    end
+  end
+
+  initial begin : run_mbist_race
+    forever begin
+      @(test_started);
+      if (test_name == "mbist_race") begin
+        test_mbist_race();
         test_done = 1;
       end
     end
