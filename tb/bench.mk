@@ -44,7 +44,7 @@ figures=$$(grep '^FIGURE ' $$log | grep -v _ns | sed 's/^FIGURE //' | tr '\n' ' 
 if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
   echo "bench: $$name PASS in $${cpu:-?} s  $$figures"; \
 else \
-  echo "bench: $$name FAIL in $${cpu:-?} s: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' $$log || echo "$$last")"; \
+  echo "bench: $$name FAIL in $${cpu:-?} s: $$(grep -m1 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' $$log || echo "$$last")"; \
   echo "$$name" >> $(BENCH_DIR)/failed; \
 fi
 endef
