@@ -172,4 +172,8 @@ module wcj_mbist
     clear: clear_q
   };
 
+  // Result held while done is set
+  assert property (@(posedge clk) disable iff (rst) done |-> $stable(fail));
+  assert property (@(posedge clk) disable iff (rst) done |-> $stable(bist_fail));
+
 endmodule
