@@ -39,6 +39,7 @@ module wcj_index_bank
   output logic delta_valid,
   output live_delta_t [WAYS-1:0] delta,
 
+  input  logic bist_hold,
   input  bist_t bist,
   output logic [WAYS-1:0] bist_fail
 );
@@ -122,13 +123,15 @@ module wcj_index_bank
 
   // Present no read one, three or five cycles after the read of an insert or
   // retire. Its write would meet the read, or stage 1 could not see its
-  // result. Any cycle is open while no insert or retire is in flight.
+  // result. Any cycle is open while no insert or retire is in flight. The
+  // BIST hold closes the slots a cycle before the BIST takes the SRAMs, and
+  // it is a plain register, so the scanner and the bank see one value.
   assign clearing = clear_start || clear_busy;
   assign slot_open = !(op1_valid && (op1.insert || op1.retire))
                   && !(op3_valid && (op3.insert || op3.retire))
                   && !result_valid
                   && !clearing
-                  && !bist.sel;
+                  && !bist_hold;
 
   assign ordered_issue = slot_open && !stalled && (queue_waiting || queue_push);
   assign retire_ready = slot_open && !ordered_issue;

@@ -13,6 +13,7 @@ module wcj_mbist
 
   output logic clear_request,
   input  logic clear_busy,
+  output logic bist_hold,
   output logic bist_busy,
   output logic done,
   output logic fail,
@@ -21,6 +22,7 @@ module wcj_mbist
 
   typedef enum logic [2:0] {
     IDLE,
+    CHECK,
     MARCH,
     DRAIN,
     CLEAR_WAIT,
@@ -48,6 +50,7 @@ module wcj_mbist
   logic pattern_q;
   logic check_q;
   logic clear_q;
+  logic clear_late;
 
   // Bring the run bit over from tck
   wcj_sync u_run_sync (
@@ -73,10 +76,13 @@ module wcj_mbist
   assign op_pattern = element[0] ? op_write : element != 3'd0 && !op_write;
   assign op_done = single || second;
 
-  // Sequence the March, then the index clear
+  // Sequence the March, then the index clear. A start that passes its first
+  // check closes the command port for one cycle and is checked again, because
+  // a beat taken on the first check's edge is not yet seen by it.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      bist_hold <= 1'b0;
       bist_busy <= 1'b0;
       done <= 1'b0;
       fail <= 1'b0;
@@ -86,23 +92,41 @@ module wcj_mbist
       req_q <= 1'b0;
       check_q <= 1'b0;
       clear_q <= 1'b0;
+      clear_late <= 1'b0;
     end else begin
       clear_q <= 1'b0;
+      clear_late <= clear_q;
       clear_request <= 1'b0;
+
+      // Clear fail two cycles after done, with the SRAM fail bits, so that
+      // the TAP never sees an old done beside a new fail
+      if (clear_late) begin
+        fail <= 1'b0;
+      end
+
       case (state)
         IDLE: begin
           if (run_rise && start_allowed) begin
+            state <= CHECK;
+            bist_hold <= 1'b1;
+          end else if (run_rise) begin
+            refused <= 1'b1;
+          end
+        end
+        CHECK: begin
+          if (start_allowed) begin
             state <= MARCH;
             element <= 3'd0;
             address <= 8'd0;
             second <= 1'b0;
             bist_busy <= 1'b1;
             done <= 1'b0;
-            fail <= 1'b0;
             refused <= 1'b0;
             sel_q <= 1'b1;
             clear_q <= 1'b1;
-          end else if (run_rise) begin
+          end else begin
+            state <= IDLE;
+            bist_hold <= 1'b0;
             refused <= 1'b1;
           end
         end
@@ -131,16 +155,21 @@ module wcj_mbist
             end
           end
         end
+        // Set fail two cycles ahead of done. Each crosses into tck on its
+        // own synchroniser within one core period, so fail has landed
+        // before any tck edge can see done.
         DRAIN: begin
           req_q <= 1'b0;
           check_q <= 1'b0;
           drain_count <= drain_count + 3'd1;
+          if (drain_count == 3'd5) begin
+            fail <= |bist_fail;
+          end
           if (drain_count == 3'd7) begin
             state <= CLEAR_WAIT;
             clear_request <= 1'b1;
             sel_q <= 1'b0;
             done <= 1'b1;
-            fail <= |bist_fail;
           end
         end
         CLEAR_WAIT: begin
@@ -152,6 +181,7 @@ module wcj_mbist
         default: begin
           if (!clear_busy) begin
             state <= IDLE;
+            bist_hold <= 1'b0;
             bist_busy <= 1'b0;
           end
         end

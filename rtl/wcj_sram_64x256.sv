@@ -28,9 +28,9 @@ module wcj_sram_64x256
   logic [1:0] pattern_q;
   logic bist_hit;
 
-  // Take the BIST bus into a local register first. It fans out from one
-  // controller to every wrapper on the die, so it gets a whole cycle of
-  // wire; the select stays unregistered so that the modes can hold it.
+  // Take the BIST bus, its select included, into a local register first. It
+  // fans out from one controller to every wrapper on the die, so it gets a
+  // whole cycle of wire.
   bist_t bist_q;
 
   always_ff @(posedge clk) begin
@@ -45,16 +45,15 @@ module wcj_sram_64x256
     if (rst) begin
       req_q <= 1'b0;
     end else begin
-      req_q <= bist.sel ? bist_hit : req;
+      req_q <= bist_q.sel ? bist_hit : req;
     end
   end
 
   // Load the address and write enable only for an access, and the write
   // data only for a write or a BIST access, so that their clocks can be
-  // gated while the macro is idle. The enables leave out the BIST select,
-  // which the modes hold constant, and take both sources' requests, because
-  // a load that no access follows is harmless. A BIST read takes its pattern
-  // from the write data register.
+  // gated while the macro is idle. The enables leave out the BIST select
+  // and take both sources' requests, because a load that no access follows
+  // is harmless. A BIST read takes its pattern from the write data register.
   assign access = req || bist_q.req;
   assign load_data = req && write || bist_q.req;
 
@@ -62,11 +61,11 @@ module wcj_sram_64x256
   // output only, so this saves an inverter on every bit.
   always_ff @(posedge clk) begin
     if (access) begin
-      write_q <= bist.sel ? bist_q.write : write;
-      addr_q <= bist.sel ? bist_q.addr[5:0] : addr;
+      write_q <= bist_q.sel ? bist_q.write : write;
+      addr_q <= bist_q.sel ? bist_q.addr[5:0] : addr;
     end
     if (load_data) begin
-      wdata_n_q <= ~(bist.sel ? {WIDTH{bist_q.pattern}} : wdata);
+      wdata_n_q <= ~(bist_q.sel ? {WIDTH{bist_q.pattern}} : wdata);
     end
   end
 
@@ -101,7 +100,7 @@ module wcj_sram_64x256
     if (rst) begin
       check_q <= '0;
     end else begin
-      check_q <= {check_q[1:0], bist.sel && bist_hit && bist_q.check};
+      check_q <= {check_q[1:0], bist_q.sel && bist_hit && bist_q.check};
     end
     pattern_q <= {pattern_q[0], ~wdata_n_q[0]};
   end

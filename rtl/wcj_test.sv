@@ -16,6 +16,7 @@ module wcj_test
   input  logic [21:0] bist_fail,
   output logic clear_request,
   input  logic clear_busy,
+  output logic bist_hold,
   output logic bist_busy
 );
 
@@ -23,8 +24,6 @@ module wcj_test
   logic done;
   logic fail;
   logic refused;
-  bist_t mbist_bist;
-  logic bist_sel;
 
   wcj_tap u_tap (
     .tck(tck),
@@ -41,26 +40,15 @@ module wcj_test
     .rst(rst),
     .run(run),
     .start_allowed(start_allowed),
-    .bist(mbist_bist),
+    .bist(bist),
     .bist_fail(bist_fail),
     .clear_request(clear_request),
     .clear_busy(clear_busy),
+    .bist_hold(bist_hold),
     .bist_busy(bist_busy),
     .done(done),
     .fail(fail),
     .refused(refused)
   );
-
-  // Drive the BIST select through a named cell, so that constraints can hold
-  // its output pin in each mode
-  BUFx2_ASAP7_75t_L u_mbist_sel_buf (
-    .A(mbist_bist.sel),
-    .Y(bist_sel)
-  );
-
-  always_comb begin
-    bist = mbist_bist;
-    bist.sel = bist_sel;
-  end
 
 endmodule

@@ -94,6 +94,7 @@ module wcj_top
   logic ports_open;
   logic port_gate;
   logic cmd_gate;
+  logic bist_hold;
   logic bist_busy;
 
   always_ff @(posedge clk) begin
@@ -127,7 +128,7 @@ module wcj_top
   // Handshake outputs fall with rst_n itself, through the synchroniser's
   // asynchronous clear, and stay low until the index clear has finished
   assign port_gate = rst_sync_n && ports_open;
-  assign cmd_gate = port_gate && !bist_busy;
+  assign cmd_gate = port_gate && !bist_hold;
 
   // Configuration
   logic enable;
@@ -326,6 +327,7 @@ module wcj_top
     .change(change[0]),
     .delta_valid(delta_valid[0]),
     .delta(delta[0]),
+    .bist_hold(bist_hold),
     .bist(bist),
     .bist_fail(bank_bist_fail[0])
   );
@@ -360,6 +362,7 @@ module wcj_top
     .change(change[1]),
     .delta_valid(delta_valid[1]),
     .delta(delta[1]),
+    .bist_hold(bist_hold),
     .bist(bist),
     .bist_fail(bank_bist_fail[1])
   );
@@ -709,6 +712,7 @@ module wcj_top
     .bist_fail({gather_bist_fail, assembly_bist_fail, bank_bist_fail[1], bank_bist_fail[0], stage_bist_fail}),
     .clear_request(clear_request),
     .clear_busy(clear_busy != 2'b00),
+    .bist_hold(bist_hold),
     .bist_busy(bist_busy)
   );
 
