@@ -11,8 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk tck}]
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan off, so that every register takes its functional data.
 set_case_analysis 0 [get_ports scan_en]
-# Give the SRAM wrappers to the memory BIST, which runs March C- at the core clock.
-set_case_analysis 1 [get_pins u_test.u_mbist_sel_buf/Y]
+# The BIST select is a core register that switches while the clock runs, at the start and the end of a March, so no case
+# analysis holds it and every path from it is timed.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -85,7 +85,8 @@ set_false_path -hold -from [get_ports trst_n]
 set_max_delay -ignore_clock_latency 900.9 -from [get_clocks tck] -to [get_pins {u_test.u_mbist.u_run_sync.sync_stage1*/D}]
 # The synchroniser samples the run bit with no hold relation to tck.
 set_false_path -hold -from [get_clocks tck] -to [get_pins {u_test.u_mbist.u_run_sync.sync_stage1*/D}]
-# The MBIST status bits cross into the TAP's synchronisers, one each, and are stable once done is set. Bound them to one core period, far inside a TCK cycle.
+# The MBIST status bits cross into the TAP's synchronisers, one each. fail and the SRAM fail bits settle at least two core
+# cycles before done, so a bound of one core period lands them ahead of it, and far inside a TCK cycle.
 set_max_delay -ignore_clock_latency 900.9 -from [get_clocks clk] -to [get_pins {u_test.u_tap.g_status_sync*.u_status_sync.sync_stage1*/D}]
 # The synchronisers sample the status bits with no hold relation to clk.
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_test.u_tap.g_status_sync*.u_status_sync.sync_stage1*/D}]

@@ -17,7 +17,6 @@ export CORE_UTILIZATION = 62
 export CORE_MARGIN = 1.08
 export KEEPOUT_SIZE = 35
 export KEEPOUT_FEED_SIZE = 20
-export FLOW_KEEP_CELLS = u_test.u_mbist_sel_buf
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 

@@ -110,11 +110,6 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_east $site $start $row_y $orient HORIZONTAL $right $site_width
 }
 
-# Keep the cells that the constraints name, so that no repair takes them out
-foreach name $::env(FLOW_KEEP_CELLS) {
-  [$block findInst $name] setDoNotTouch 1
-}
-
 # Route signals on M2 to M7, above the rails and below the power mesh
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 

@@ -41,7 +41,7 @@ reason = "the run bit is a level, sampled by the core through a two-stage synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_append.u_stage*.bist_fail", "u_bank*.u_way*.bist_fail", "u_gather.g_ring[*].u_gather.bist_fail", "u_read.u_asm*.bist_fail", "u_test.u_mbist.bist_busy", "u_test.u_mbist.done", "u_test.u_mbist.fail", "u_test.u_mbist.refused"]
-reason = "each status bit crosses through its own two-stage synchroniser and is stable once done is set, before the TAP captures it"
+reason = "each status bit crosses through its own two-stage synchroniser within one core period; fail and the SRAM fail bits settle two or more core cycles before done rises, so a capture that shows done shows their final values"
 
 # SRAM views without power, written by 'make sram-liberty', so that each macro counts at exactly its stated power
 # The models behave as those under rtl/sram_models and can also clear one word when the testbench asks, so that the
