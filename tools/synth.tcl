@@ -48,13 +48,10 @@ foreach setting $::env(SYNTH_PARAMETERS) {
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters $::env(SYNTH_RTL)
 link_design
 
-# Hold instantiated clock gates and the mode buffer as written
+# Hold instantiated clock gates as written
 set kept [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $kept
 puts "synthesis: [llength $kept] instantiated clock gates kept"
-foreach name $::env(SYNTH_KEEP_CELLS) {
-  set_dont_touch [get_cells $name]
-}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
