@@ -417,11 +417,15 @@ and in a chain of the eight tiles each is found by its position.
    CFG_RD of STATUS until ``idle`` is set. After a core reset the journal is
    already disabled and idle once ``host_cmd_ready`` has risen.
 2. Load instruction MBIST_CTRL (1000) and shift ``run`` = 0, then ``run`` = 1.
-   The rise of ``run`` starts the March.
+   The rise of ``run`` starts the March on the fourth rising edge of ``clk``
+   after Update-DR, or on the fifth when the synchroniser resolves late. Hold
+   off commands from the third edge on, since a beat taken on the edge before
+   the start refuses it.
 3. Load instruction MBIST_STATUS (1001) and shift its 26 bits until ``done``
    is set. If ``refused`` is set instead, the journal was not disabled and
-   idle, and nothing ran.
-4. Read ``fail`` and the 22 fail bits, mapped to the SRAMs as the interface
+   idle, or a command beat met the start, and nothing ran.
+4. Read ``fail`` and the 22 fail bits from the scan that shows ``done``. They
+   are final there, and are mapped to the SRAMs as the interface
    specification gives.
 5. Shift ``run`` = 0 under MBIST_CTRL, which readies the next start.
 

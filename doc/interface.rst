@@ -589,8 +589,17 @@ So a start is refused while the host holds ``host_rsp_ready`` low on a
 response, and while a WRITE's payload sits in the staging SRAMs, whatever
 commands are ahead of it. ``STATUS.idle`` does not include the host interface,
 because the CFG_RD that reads STATUS is itself a command in flight. A refused
-start changes nothing else. MBIST runs March C- on all 22 SRAMs at the core
-clock. While MBIST runs, and until the index clear that follows its end,
+start changes nothing else.
+
+The core sees a rise of ``run`` on the third rising edge of ``clk`` after the
+falling edge of ``tck`` in Update-DR that sets it, or on the fourth when its
+synchroniser resolves late, and checks the start on that edge. A start that
+passes this check lowers ``host_cmd_ready`` for one cycle, so that no beat is
+taken on the next edge, and is checked again on that edge. A beat taken on
+the edge of the first check makes the second check fail, and the start is
+then refused, with ``host_cmd_ready`` high again after one cycle. Otherwise
+the March starts on the edge of the second check. MBIST runs March C- on all
+22 SRAMs at the core clock. While MBIST runs, and until the index clear that follows its end,
 ``STATUS.bist_busy`` is set and ``host_cmd_ready`` is low. The index clear
 follows every end of MBIST, complete or aborted, so no March pattern is ever
 read as an extent.
@@ -601,8 +610,13 @@ the last access lets the March complete with ``done`` set. After an
 abort, ``host_cmd_ready`` is high again by the 263rd rising edge of ``clk``
 after ``trst_n`` falls or after the falling edge of ``tck`` in Update-DR that
 clears ``run``. After a clear that lets the March complete, it is high again
-by the 270th such edge. The status bits cross from the core clock and are
-stable once ``done`` is set.
+by the 270th such edge.
+
+Each status bit crosses from the core clock on its own. ``fail`` and the SRAM
+fail bits settle before ``done`` rises and clear after it falls, so every
+scan that shows ``done`` set shows their final values. ``busy`` falls after
+``done`` is set, once the index clear has finished, and a later rise of
+``run`` can set ``refused``.
 
 ``busy`` is ``STATUS.bist_busy``. ``done`` is set when a March completes, and
 ``fail`` is then set if any SRAM fail bit is. A start clears ``done``,

@@ -54,7 +54,7 @@ Units
      - registers and counters
    * - ``u_test``
      - ``wcj_test``
-     - TAP (``u_tap``), March C- controller (``u_mbist``), BIST select buffer ``u_mbist_sel_buf``
+     - TAP (``u_tap``), March C- controller (``u_mbist``)
    * - ``u_reset_sync``
      - ``wcj_reset_sync``
      - two-stage reset synchroniser, asynchronous assertion
@@ -70,9 +70,11 @@ appears on ``rdata`` in cycle ``c + 3``. ``rdata`` holds its value until the
 next read. A write presented in cycle ``c`` is written at the end of
 ``c + 1``. One access is presented in each cycle at most.
 
-While ``bist.sel`` is high the functional inputs are ignored and the wrapper
-takes ``bist.req``, ``bist.write`` and ``bist.addr``, and writes every bit as
-``bist.pattern``. A read with ``bist.check`` set is compared, three cycles
+The wrapper takes the whole BIST bus, ``bist.sel`` included, into a register
+of its own (``bist_q``), so that the bus has a full cycle to cross the die.
+While the registered select is high the functional inputs are ignored and the
+wrapper takes ``bist.req``, ``bist.write`` and ``bist.addr``, and writes every
+bit as ``bist.pattern``. A read with ``bist.check`` set is compared, three cycles
 later, with every bit equal to ``bist.pattern``, and a mismatch sets the
 sticky ``bist_fail``, which ``bist.clear`` clears. A wrapper whose macro is
 64 words deep ignores BIST accesses with ``bist.addr[7:6]`` not zero.
@@ -82,7 +84,7 @@ synthesis can gate their clocks. ``write`` and ``addr`` load for an access,
 ``wdata`` for a write or any BIST access (a BIST read takes its pattern from
 that register), and ``rdata`` in the cycle after the macro has read, which a
 flop (``read_q``) marks. The enables take the functional and the BIST request
-together and leave out ``bist.sel``, which the modes hold constant. A load
+together and leave out the select. A load
 that no access follows is harmless, because the macro ignores its inputs
 while ``req`` is low. ``rdata`` therefore holds the word of the last read, as
 the macro holds ``rd_out`` from one read to the next through writes and idle
@@ -91,33 +93,44 @@ cycles, which the project's behavioural models of the macros do.
 Test controller
 ---------------
 
-``wcj_test`` holds the TAP (``u_tap``), the March C- controller
-(``u_mbist``) and the buffer ``u_mbist_sel_buf`` that drives ``bist.sel``.
+``wcj_test`` holds the TAP (``u_tap``) and the March C- controller
+(``u_mbist``).
 The TAP's ``run`` bit reaches ``clk`` through a ``wcj_sync``, and each
 MBIST_STATUS bit reaches ``tck`` through a ``wcj_sync`` of its own.
 ``bist_fail[k]`` is MBIST_STATUS bit ``k + 4``, so the SRAMs are connected in
 the order of the fail-bit table in the interface specification.
 
-A rise of the synchronised ``run`` starts the March if ``start_allowed`` is
-high and no March or clear is in progress, and sets ``refused`` otherwise.
+A rise of the synchronised ``run`` is checked against ``start_allowed`` when
+no March or clear is in progress, and sets ``refused`` when the check fails.
 ``start_allowed`` is ``!enable && idle && ports_open`` and, from release 1.2,
 both halves of the host interface quiet: ``quiet`` of ``wcj_host_rx`` (no beat
 in its skid, no packet in payload, no dispatch) and of ``wcj_host_tx`` (an
 empty response queue, no read streaming, no response in its skid and no
-CFG_WR pending). The two are combinational, from registers, so the start
-decision keeps its single cycle.
-The start pulses ``bist.clear`` and raises ``bist.sel`` and ``bist_busy``.
+CFG_WR pending). The two are combinational, from registers, so each check
+takes one cycle. A check that passes raises ``bist_hold``, which closes the
+command port (``host_cmd_ready``) and the index banks' read slots, and the
+controller checks ``start_allowed`` again on the next edge. A beat taken on
+the edge of the first check reaches the quiet signals only then, so the
+second check refuses such a start, lowers ``bist_hold`` and sets
+``refused``, with nothing else changed. A second check that passes pulses
+``bist.clear`` and raises ``bist.sel`` and ``bist_busy``. The banks close
+their slots from ``bist_hold``, which rises a cycle ahead of the select, so
+no path from the select reaches the age scanner's handshake with a bank.
 The March then presents one access in each cycle, over addresses 0 to 255:
 w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), r0. That is
 2,560 accesses, and ``done`` rises 2,568 cycles after ``bist_busy``, eight
-cycles after the last access so that its compare has landed.
+cycles after the last access so that its compare has landed. ``fail`` is
+loaded from the SRAM fail bits two cycles before ``done`` rises, and a start
+clears it two cycles after ``done`` falls, when the SRAM fail bits clear. Each
+bit crosses into ``tck`` on its own synchroniser within one core period, so a
+scan that shows ``done`` shows the final ``fail`` and SRAM fail bits.
 
 A fall of ``run`` during the accesses aborts the March. After the end,
 complete or aborted, ``bist.sel`` falls and ``clear_request`` pulses, and
-``bist_busy`` falls once ``clear_busy`` has risen and fallen again. A core
-reset returns the controller to idle at once, with ``bist.sel``,
-``bist_busy`` and every status bit low and no clear request, since the
-reset's own index clear follows. The edge detector follows ``run`` through
+``bist_hold`` and ``bist_busy`` fall once ``clear_busy`` has risen and fallen
+again. A core reset returns the controller to idle at once, with
+``bist.sel``, ``bist_hold``, ``bist_busy`` and every status bit low and no
+clear request, since the reset's own index clear follows. The edge detector follows ``run`` through
 the reset, so a run bit held across it starts nothing.
 
 Index bank

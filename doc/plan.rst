@@ -93,7 +93,7 @@ section Units and the sections after it.
      - registers and counters
      - flops
    * - ``wcj_test``
-     - TAP, March C- controller, BIST select buffer
+     - TAP, March C- controller
      - flops
    * - ``wcj_sram_*``, ``wcj_clock_gate``, ``wcj_sync``, ``wcj_reset_sync``
      - wrappers around the macros, ICG cells and synchroniser flops
@@ -432,20 +432,22 @@ Clocks, resets and modes
      - Case analysis
      - What is timed
    * - func
-     - ``test_mode`` = 0, ``scan_en`` = 0, MBIST select = 0
-     - every functional path at 1.11 GHz
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - every functional path at 1.11 GHz, the MBIST select's paths included
    * - scan_shift
      - ``test_mode`` = 1, ``scan_en`` = 1
      - the 16 chains at 100 MHz, hold on every shift path
    * - mbist
-     - ``test_mode`` = 0, ``scan_en`` = 0, MBIST select = 1
+     - ``test_mode`` = 0, ``scan_en`` = 0
      - the March C- controller and the SRAM wrappers at 1.11 GHz
 
 Each mode has its own SDC. The port budgets under Timing budgets apply in
 func and mbist, and in scan_shift every port has 25% of the shift period.
-The MBIST select leaves the test controller through an instantiated kit buffer
-(``u_test.u_mbist_sel_buf``), so that the modes can name its output pin after
-synthesis.
+The MBIST select is a core register that switches while the clock runs, when
+a March starts and when it ends, so no mode holds it and func and mbist time
+the same paths. Each SRAM wrapper takes the select into a register of its own
+with the rest of the BIST bus, and the index banks close their read slots
+from a hold register that rises a cycle before the select.
 
 ``clk`` has one tree, rooted at its pin on the south edge. From release 1.1
 the tree runs through 918 clock gates (``ICGx3`` inferred by synthesis for
@@ -455,9 +457,11 @@ registers, and the tree builder balances the branches behind the gates
 against the rest. The SRAM clock pins hang on that tree, above every gate, at
 a point ahead of their wrappers' input registers.
 ``tck`` clocks only the TAP. The ``run`` bit of MBIST_CTRL enters the core
-through a two-flop synchroniser (``wcj_sync``), and ``busy`` and ``done`` of
-MBIST_STATUS enter the TCK domain the same way. The other status bits are
-stable once ``done`` is set.
+through a two-flop synchroniser (``wcj_sync``), and each bit of MBIST_STATUS
+enters the TCK domain through a synchroniser of its own, bounded to one core
+period. ``fail`` and the SRAM fail bits settle two or more core cycles before
+``done`` rises and clear two cycles after it falls, so every scan that shows
+``done`` shows their final values.
 
 ``rst_n`` is asynchronous at the port and is released through a two-stage
 reset synchroniser. Every other core register takes the synchronised reset
