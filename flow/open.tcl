@@ -65,8 +65,8 @@ proc read_constraints {} {
 read_constraints
 
 # Lift or restore every case analysis that the constraints set, in each mode
-# Sign-off judges slew and load on the nets that case analysis holds constant (the scan enable, test mode and
-# MBIST select), so repair and the electrical reports must see them switch.
+# Sign-off judges slew and load on the nets that case analysis holds constant (the scan enable and test mode), so
+# repair and the electrical reports must see them switch.
 proc case_analysis {action} {
   set pairs [expr {[info exists ::env(FLOW_MODES)] ? $::env(FLOW_MODES) : [list {} $::env(FLOW_SDC)]}]
   foreach {mode sdc} $pairs {
