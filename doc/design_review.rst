@@ -9,7 +9,9 @@ plan, after those fixes, found six more (S1 to S6). Faults found later by
 verification are added with their fix (R14 and on). R16 and R17 were found
 after release 1.1 and are fixed in release 1.2, which releases 1.0 and 1.1
 lack. R18 to R22 were found after release 1.2 and are settled in release 1.3,
-which releases 1.0 to 1.2 lack. R23 is open. Every fix below is in the plan,
+which releases 1.0 to 1.2 lack. R24 to R26 were found after release 1.3 and
+are fixed in release 1.4, and R27 changed the interface specification alone.
+R23 is open. Every fix below is in the plan,
 the interface specification or the microarchitecture.
 
 The last column names runs of the top-level testbench (``+test=NAME``),
@@ -202,12 +204,37 @@ where ``make model`` shows each fault stopped by its check.
      - serious
      - Open. The interface specification does not yet say what the backend must do with a run that follows a fatal error; a fix changes the backend interface and is left to a later release.
      - none yet; seen in the ``stress`` run with read data inverted on every error response (``backend run at lba 0x000006010, sector 1 beat 4 carries no payload beat``)
+   * - R24
+     - reading of release 1.3 against the interface specification, with simulation
+     - After a core reset, with the journal disabled and idle, ``run`` is shifted to 1 and a one-beat CFG_RD of STATUS is offered so that it is taken on the third ``clk`` edge after Update-DR, the edge on which the start was decided. The decision used registers loaded before that edge, so the March started, the CFG_RD was answered in its middle OK with ``bist_busy`` set, and a WRITE header in its place stayed half received across the March and was answered DISABLED 2,845 cycles later.
+     - minor
+     - A start that passes its check raises a hold register that closes ``host_cmd_ready`` for one cycle, and is checked again on the next edge, where a beat taken on the first edge refuses it. Stated in the interface specification (Test access port). Release 1.4, in the RTL.
+     - ``hazard,cases,mbist_race`` run: CFG_RD, CFG_WR and a WRITE header offered first on each of edges 1 to 6, with MBIST_STATUS, every response and ``host_cmd_ready`` checked exactly (fails on release 1.3 at edge 3 for all three)
+   * - R25
+     - reading of release 1.3 against the interface specification
+     - A March that finds a faulty SRAM sets ``done`` and ``fail`` on one core edge, and each crosses into ``tck`` on its own synchroniser, bounded only by its own maximum delay. A ``tck`` edge between the two arrivals gives a Capture-DR that shows ``done`` with ``fail`` clear, and a test program that reads ``fail`` from the first scan that shows ``done`` passes the SRAM. A start cleared both on one edge too.
+     - minor
+     - ``fail`` is loaded two core cycles before ``done`` rises, and a start clears it two cycles after ``done`` falls, with the SRAM fail bits. The crossings are bounded to one core period, so every scan that shows ``done`` shows the final values. Release 1.4, in the RTL and the constraints' reason.
+     - assertions in the MBIST controller that ``fail`` and the SRAM fail bits hold while ``done`` is set, exercised by the five faulted Marches of the ``mbist`` run (fails on release 1.3 at the first); the crossing bound is timed by sign-off
+   * - R26
+     - reading of release 1.3's constraints against the requirements
+     - func and mbist held the BIST select constant by case analysis, but the select is a core register that switches at speed when a March starts and ends. No check timed any path from it, and one of them (through ``slot_open`` in the index banks) decided the age scanner's handshake with a bank in one cycle, so a late select could leave the scanner waiting for a read that the bank never made. Timed without the case analysis on release 1.3's routed database, the select's worst path missed setup at SS by 250.6 ps.
+     - minor
+     - No case analysis holds the select. Each SRAM wrapper registers it with the rest of the BIST bus, and the banks close their slots from the hold register of R24, a cycle ahead of the select. Release 1.4, in the RTL and the constraints.
+     - sign-off's ``slack`` check in func and mbist at SS and FF on the release 1.4 layout; ``mbist`` run
+   * - R27
+     - reading of the interface specification against release 1.3
+     - The specification gave STATUS a reset value of 0, where the first CFG_RD after a reset reads 0x1, and said that clearing ``run`` or asserting ``trst_n`` aborts a March, where a clear that reaches the core after the last access lets it complete. It left open when a configuration access samples or takes effect, bits outside a register's field, an address with no register, which commands an AXI4 error answers FATAL, the pointers once fatal, and the AGE_LIMIT range that ages anything.
+     - minor
+     - Documents only: the interface specification and the integration notes state release 1.3's behaviour, which serves the host and meets the requirements.
+     - simulation probes that were not kept; the ``mbist_race`` case reads STATUS as exactly 0x1 after every reset. The bench does not check a clear after the last access, the 270th-edge bound, a CFG_RD of an address with no register or which commands an AXI4 error answers FATAL, and the reference model applies a CFG_WR when its last beat is taken, not when its response is formed, which differs only once the journal is fatal
 
 Mutant survivors
 ----------------
 
-At release 1.3 sign-off's mutant check catches 29 of its 30 mutants and 19
-of 20 in control logic, and 30 of 30 once the tail run's pressure case holds
+At release 1.4 sign-off's mutant check catches all 30 of its mutants and 19
+of 20 in control logic, and the survivor is the age scanner's ``slot_free``
+mutant below. At release 1.3 it caught 29 of 30 and 19 of 20, and 30 of 30 once the tail run's pressure case holds
 an unaged entry in every way of one bucket. The MBIST run now clears a word
 in chosen macros and checks every fail bit, which catches the BIST request
 bits of the index wrappers that survived release 1.2's draw, the

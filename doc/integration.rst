@@ -8,40 +8,50 @@ tile's process and temperature monitor. Ports, packets, registers and the
 behaviour of each reset are specified in *Kutztown-WCJ interface*. These notes
 say what the chip must provide around the block.
 
-Release 1.3 is laid out afresh from fixed RTL by the released flow. Its
+Release 1.4 is laid out afresh from fixed RTL by the released flow. Its
 ports, pin order, outline, bumps, keep-out and power grid are those of
-releases 1.1 and 1.2, so a chip floorplan made for release 1.1 stands, but
-the cells and wires inside are new. Three behaviours change at the ports
-(*Kutztown-WCJ interface*, sections Response packets, Configuration
-registers and Requests that meet):
+releases 1.1 to 1.3, so a chip floorplan made for release 1.1 stands, but
+the cells and wires inside are new. Three things change at the test access
+port and the command port (*Kutztown-WCJ interface*, section Test access
+port):
 
-- The log tail no longer stops after 128 READs pass a waiting destage run,
-  so log space is always reused once free. In releases 1.0 to 1.2 that case
-  leaves a WRITE unanswered and ``host_cmd_ready`` low until a core reset, so
-  a chip that holds one of them must not let a core issue 128 or more READs
-  while the backend holds a run.
-- A READ with covered sectors is answered only once all its data has arrived
-  from the log, so its response header comes later than in release 1.2 by up
-  to the time that its log reads take. When an AXI4 read for it fails, it is
-  answered FATAL with no data instead of OK with the data returned.
-- RUN_HOLD is counted in eighths of its value, within 9/8, as stated.
+- An MBIST start that passes its check lowers ``host_cmd_ready`` for one
+  cycle and is checked again, so a command beat taken on the edge on which
+  the start is decided refuses it. In releases 1.0 to 1.3 such a beat was
+  taken and the March ran anyway, with the command answered in its middle or
+  its packet held across it, so a chip test program for those releases must
+  keep the command stream idle from before it raises ``run``.
+- The March starts one ``clk`` cycle later than in release 1.3, on the fourth
+  rising edge after Update-DR (the fifth when the synchroniser resolves
+  late). Its length and the reopening of ``host_cmd_ready`` after it are
+  unchanged.
+- ``fail`` and the SRAM fail bits are final in every scan of MBIST_STATUS
+  that shows ``done``. In releases 1.0 to 1.3 a scan could, rarely, show
+  ``done`` with ``fail`` still clear, so read ``fail`` from a later scan
+  there.
+
+The BIST select is now timed in func and mbist, which changes nothing at the
+ports. Release 1.3's three changes at the ports stand: the log tail moves
+after any number of READs, a READ with covered sectors is answered only once
+all its data has arrived (FATAL with no data when an AXI4 read for it fails),
+and RUN_HOLD is counted in eighths of its value.
 
 A destage run whose log read fails still reaches the backend with the data
 returned, and the backend stream cannot mark it (design review table, R23).
 Treat the runs after a fatal error of the journal as suspect.
 
-The timing at the ports moved a little. Setup at SS is +77.3 ps (+70.6 ps in
-release 1.2), and the worst hold at FF is +5.9 ps, at the input
-``host_cmd_data[33]``, against +9.1 ps at ``axi_rdata[11]`` in release 1.2,
-so the chip has 3.2 ps less hold margin at the inputs than before. The
-hand-off views of release 1.3 (``make handoff``) read back in full: the LEF,
-the netlist equivalence, the timing read-back and the timing models at SS,
-TT and FF, each within 1.0 ps of sign-off at every port.
+The timing at the ports moved a little. Setup at SS is +80.6 ps (+77.3 ps in
+release 1.3), and the worst hold at FF is +8.1 ps, at the input
+``host_cmd_data[158]``, against +5.9 ps at ``host_cmd_data[33]`` in release
+1.3, so the chip has 2.2 ps more hold margin at the inputs than before.
+The hand-off views of release 1.4 (``make handoff``) read back in full: the
+LEF, the netlist equivalence, the timing read-back and the timing models at
+SS, TT and FF, each within 1.0 ps of sign-off at every port.
 
 Each figure measured on a layout is given once, with the run that it comes
-from. The figures under Figures come from the whole sign-off of release 1.3
-and the routed layout that it judged (record *Release 1.3*). The figures of
-releases 1.0 to 1.2 are in their records.
+from. The figures under Figures come from the whole sign-off of release 1.4
+and the routed layout that it judged (record *Release 1.4*). The figures of
+releases 1.0 to 1.3 are in their records.
 
 Outline
 -------
@@ -627,48 +637,48 @@ Liberty, so the power and IR figures do not rest on their timing view, but
 they are estimates as well, since no characterised SRAM power stands behind
 them.
 
-.. list-table:: Figures of release 1.3 (whole sign-off of a clean clone of commit ``d8bee68``, and the target check and IR report after it)
+.. list-table:: Figures of release 1.4 (whole sign-off of a clean clone of commit ``3e80200``, and the target check and IR report after it)
    :header-rows: 1
 
    * - Figure
      - Value
      - Estimate
    * - setup WNS, SS, func and mbist
-     - +77.3 ps
+     - +80.6 ps
      - yes, SRAM timing
    * - hold WNS, FF
-     - +5.9 ps, every mode (an input, ``host_cmd_data[33]``; +9.1 ps in release 1.2)
+     - +8.1 ps, every mode (an input, ``host_cmd_data[158]``; +5.9 ps in release 1.3)
      - yes, SRAM timing
    * - port budgets, every mode
      - met
      - no
    * - ``clk`` insertion at the registers, SS, and register skew
-     - 302.3 to 372.3 ps, 70.0 ps
+     - 320.3 to 393.4 ps, 73.1 ps
      - no
    * - port registers from the mean arrival, worst
-     - 27.4 ps (window 45 ps)
+     - 32.1 ps (window 45 ps)
      - no
    * - workload power, SS
-     - 107.6 mW
+     - 106.9 mW
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VDD
-     - 13.87 mV, 2.20%
+     - 15.51 mV, 2.46%
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VSS
-     - 12.99 mV, 2.06%
+     - 11.86 mV, 1.88%
      - yes, SRAM power
    * - left for the chip at 1.25 times, VDD
-     - 5.03 mV, 0.80% (18.9 - 13.87 mV)
+     - 3.39 mV, 0.54% (18.9 - 15.51 mV)
      - yes, SRAM power
    * - left for the chip at 1.25 times, VSS
-     - 5.91 mV, 0.94% (18.9 - 12.99 mV)
+     - 7.04 mV, 1.12% (18.9 - 11.86 mV)
      - yes, SRAM power
    * - mean current a bump at 1.25 times, VDD and VSS
-     - 19 mA and 16 mA (134.5 mW at 0.63 V over 11 and 13 bumps)
+     - 19 mA and 16 mA (133.6 mW at 0.63 V over 11 and 13 bumps)
      - yes, SRAM power
    * - scan chains
-     - 16 chains of 1,462 flops (chain 15: 1,463), 23,393 flops in all
+     - 16 chains, 7 of 1,463 flops and 9 of 1,464, 23,417 flops in all
      - no
    * - worst slew, SS
-     - 258.4 ps (limit 320 ps), at a repair buffer (``rebuffer2320``)
+     - 260.4 ps (limit 320 ps), at a repair buffer (``rebuffer2326``)
      - no

@@ -77,3 +77,8 @@ r13_partial_signoff,fcca488,16,sign-off timing and layout checks,95643,77.3,,5.9
 r13_ci_d8bee68,d8bee68,16,final,95643,71.2,0,11.1,0,0,41875,release_1_3.rst
 r13_clean_d8bee68,d8bee68,16,whole sign-off,95643,77.3,,5.9,0,0,,release_1_3.rst
 r13_ci_0822863,d8bee68,16,final,95643,71.2,0,11.1,0,0,41875,release_1_3.rst
+r14_select_timed_on_1_3,d8bee68,16,final (select's case analysis lifted),95643,-250.6,-210282,,0,0,41875,release_1_4.rst
+r14_fixed_c43f4ad,c43f4ad,16,final,94925,82.1,0,11.1,0,0,41847,release_1_4.rst
+r14_partial_signoff,c43f4ad,16,sign-off slack and electrical,94925,80.6,,8.1,0,,,release_1_4.rst
+r14_ci_3e80200,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,release_1_4.rst
+r14_clean_3e80200,3e80200,16,whole sign-off,94925,80.6,,8.1,0,0,,release_1_4.rst
