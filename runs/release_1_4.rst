@@ -168,7 +168,9 @@ CI and hand-off
 
 ``.ci/run`` on a clean clone of ``3e80200`` with an empty ``HOME`` passed all
 fourteen steps in 1,565 s, beside the sign-off (``ci: 14 passed, 0
-failed``); its mutant check took 425 s and left only survivor 95.
+failed``); its mutant check took 425 s and left only survivor 95. CI on a
+clean clone of ``5ede2cf`` (these records) passed fourteen of fourteen in
+1,152 s with nothing else running, with the same routed DEF.
 
 ``make handoff`` in the sign-off's clone passed every read-back (``handoff:
 PASS, 20 views in build/handoff``). The timing models' port slack lies within

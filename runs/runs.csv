@@ -82,3 +82,4 @@ r14_fixed_c43f4ad,c43f4ad,16,final,94925,82.1,0,11.1,0,0,41847,release_1_4.rst
 r14_partial_signoff,c43f4ad,16,sign-off slack and electrical,94925,80.6,,8.1,0,,,release_1_4.rst
 r14_ci_3e80200,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,release_1_4.rst
 r14_clean_3e80200,3e80200,16,whole sign-off,94925,80.6,,8.1,0,0,,release_1_4.rst
+r14_ci_5ede2cf,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,release_1_4.rst
