@@ -459,13 +459,14 @@ Equivalence on 8 threads
 
 CI of a clean clone of ``cfc3dc4`` (``.ci/run``, empty ``HOME``) passed 12 of
 its 13 steps and failed the equivalence of the routed netlist with the RTL:
-eqcheck, on 8 threads, gave INCONCLUSIVE after 746 s (``the search for a
-relation used up its share at 743 s``, 1,321 registers without a partner).
+the equivalence checker, on 8 threads, left the proof undecided after 746 s
+(its search budget ran out at 743 s, 1,321 registers without a partner; the
+verdict lines stand in the tools' notes).
 ``make equiv`` in the release clone, on 8 threads, gave the same verdict
 after 721 s. The same netlist, byte for byte (the hand-off's functional copy
 and the CI clone's), was proved equivalent in 31 s and 27 s on 4 threads.
 Sign-off's own ``equiv`` and ``rtl`` checks of the layout passed in the
-whole run. The search of eqcheck depends on its thread count, so the
+whole run. The checker's search depends on its thread count, so the
 equivalence check now runs on 4 threads whatever ``THREADS`` is (commit
 ``70f8388``, in ``tools/``). CI of a clean clone of ``70f8388`` with an empty ``HOME``
 then passed all 13 steps in 1,226 s on 8 threads (``equiv: exit 0 after

@@ -187,7 +187,7 @@ whose next state differed from the patched synthesis::
   FAIL  equiv        5 of 6 items passed, 221 s
           fail registers: 8 of 23488 registers' next states differ from the synthesised netlist: u_config.destage_event[0], u_test.u_mbist.address[6], u_test.u_mbist.address[7], u_test.u_mbist.bist_busy, u_test.u_mbist.element[0] and 3 more
 
-and eqcheck gave INCONCLUSIVE after 759 s. A start is taken only when some
+and the equivalence checker left the proof undecided after 759 s. A start is taken only when some
 ten registers hold given values at once, which random states almost never
 meet, so a net of the old logic that differed from the new one only there
 looked equal. The match on the reached registers was added, which the old
