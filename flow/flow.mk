@@ -133,6 +133,17 @@ check-floorplan: $(FLOW_BUILD)/place/$(TOP).odb flow/check_floorplan.tcl
 	  $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_BUILD)/place/check.log 2>&1; status=$$?; \
 	  grep '^check:' $(FLOW_BUILD)/place/check.log; exit $$status
 
+# Count the routed design's hold buffers by where their chains start and end
+HOLD_REPORT_ODB ?= $(FLOW_BUILD)/final/$(TOP).odb
+.PHONY: hold-report
+hold-report:
+	@test -f $(HOLD_REPORT_ODB) || { echo "hold-buffers: no layout $(HOLD_REPORT_ODB)"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/hold_report
+	FLOW_IN=$(HOLD_REPORT_ODB) FLOW_OUT=$(FLOW_BUILD)/hold_report $(PNR_RUN) flow/hold_buffers.tcl \
+	  > $(FLOW_BUILD)/hold_report/hold_buffers.log 2>&1 || (tail -20 $(FLOW_BUILD)/hold_report/hold_buffers.log; false)
+	grep '^hold-buffers:' $(FLOW_BUILD)/hold_report/hold_buffers.log
+	cat $(FLOW_BUILD)/hold_report/reports/hold_buffers.txt
+
 # Keep the routed design's net names apart from its instance names, which a SPEF reader would confuse
 CHECK_NAMES_DEF ?= $(FLOW_BUILD)/final/$(TOP).def
 .PHONY: check-names
