@@ -50,6 +50,7 @@ package wcj_model_pkg;
   localparam int VALUE_RUNS = 5;
   localparam int VALUE_SECTORS = 6;
   localparam int VALUE_TAIL = 7;
+  localparam int VALUE_SETTING = 8;
 
   // Cycles without an AXI4 transaction or a backend beat after which the tail has settled: it
   // moves one segment about every 8 cycles, so 64 segments take about 512
@@ -158,6 +159,7 @@ package wcj_model_pkg;
 
     bit [7:0] allowed;
     bit [3:0] status;
+    bit malformed;
     bit deferred;
     int unsigned expect_serial[8];
     int value_kind;
@@ -192,6 +194,7 @@ package wcj_model_pkg;
       this.noise = '0;
       this.allowed = 0;
       this.status = 0;
+      this.malformed = 0;
       this.deferred = 0;
       this.header_taken = 0;
       this.header_at = 0;
@@ -261,7 +264,8 @@ package wcj_model_pkg;
 
   // Reference model of the journal as seen at its ports
   class wcj_model;
-    // registers
+    // Registers as the commands in flight will find them. A CFG_WR changes these from its last
+    // beat, because every later command waits until it has taken effect.
     bit enable;
     bit [63:0] log_base;
     int log_size;
@@ -269,12 +273,21 @@ package wcj_model_pkg;
     bit [63:0] run_hold;
     bit [63:0] forced_seen;
 
+    // Registers as a CFG_RD samples them. A CFG_WR takes effect when its response header is
+    // formed, which the model learns from its status, so one answered FATAL changes nothing.
+    bit formed_enable;
+    bit [63:0] formed_log_base;
+    int formed_log_size;
+    bit [63:0] formed_age_limit;
+    bit [63:0] formed_run_hold;
+
     // journal state
     bit [20:0] head;
     longint unsigned allocated;
     int epoch;
     bit fatal;
     longint unsigned fatal_at;
+    bit fatal_answered;
     bit idle_known;
     bit bist_window;
     int unsigned write_mark;
@@ -341,11 +354,17 @@ package wcj_model_pkg;
       age_limit = 4096;
       run_hold = 1024;
       forced_seen = 0;
+      formed_enable = 0;
+      formed_log_base = 0;
+      formed_log_size = 20;
+      formed_age_limit = 4096;
+      formed_run_hold = 1024;
       head = 0;
       allocated = 0;
       epoch++;
       fatal = 0;
       fatal_at = 0;
+      fatal_answered = 0;
       idle_known = 1;
       write_mark = 0;
       unanswered = 0;
@@ -596,6 +615,40 @@ package wcj_model_pkg;
       endcase
     endfunction
 
+    // Take a CFG_WR into the registers that CFG_RD samples, once its response shows it took effect
+    function void commit_cfg_write(wcj_cmd c);
+      case (c.address)
+        REG_CTRL: formed_enable = c.data[0];
+        REG_LOG_BASE: formed_log_base = c.data & 64'hFF_FFFF_F000;
+        REG_LOG_SIZE: formed_log_size = int'(c.data);
+        REG_AGE_LIMIT: formed_age_limit = c.data & 64'hF_FFFF;
+        REG_RUN_HOLD: formed_run_hold = c.data & 64'hFFFF;
+        default: ;
+      endcase
+    endfunction
+
+    // Drop the effect of a CFG_WR that was answered FATAL from what later commands find. Every
+    // command formed after it is FATAL too, so the pointers are left as they are.
+    function void restore_settings();
+      enable = formed_enable;
+      log_base = formed_log_base;
+      log_size = formed_log_size;
+      age_limit = formed_age_limit;
+      run_hold = formed_run_hold;
+    endfunction
+
+    // Value that a CFG_RD of a writable register returns
+    function bit [63:0] formed_register(bit [7:0] address);
+      case (address)
+        REG_CTRL: return {63'b0, formed_enable};
+        REG_LOG_BASE: return formed_log_base;
+        REG_LOG_SIZE: return 64'(formed_log_size);
+        REG_AGE_LIMIT: return formed_age_limit;
+        REG_RUN_HOLD: return formed_run_hold;
+        default: return 0;
+      endcase
+    endfunction
+
     // Predict the response of a command once its last beat has been accepted
     function void process(wcj_cmd c, longint unsigned now);
       bit data_command;
@@ -604,6 +657,7 @@ package wcj_model_pkg;
       data_command = (c.opcode == OP_WRITE) || (c.opcode == OP_READ);
       expected_beats = (c.opcode == OP_WRITE) ? 1 + 16 * int'(c.count) : 1;
       c.processed_at = now;
+      c.malformed = 0;
       c.deferred = 0;
       c.allowed = 0;
       c.must_idle = 0;
@@ -636,9 +690,11 @@ package wcj_model_pkg;
       end
       c.status = status;
       c.allowed[status] = 1;
+      c.malformed = !(c.opcode inside {OP_WRITE, OP_READ, OP_CFG_WR, OP_CFG_RD})
+                    || (data_command && (c.count == 0 || c.count > 8)) || c.beats != expected_beats;
 
       // Allow FATAL where the AXI4 error came just before
-      if (fatal && !fatal_certain(now) && status != ST_BAD_REQUEST && status != ST_FRAMING) begin
+      if (fatal && !fatal_certain(now) && !c.malformed) begin
         c.allowed[ST_FATAL] = 1;
       end
 
@@ -683,12 +739,27 @@ package wcj_model_pkg;
       c.must_idle = idle_known && data_unanswered == 0;
       case (c.address)
         REG_ID: c.value = ID_VALUE;
-        REG_CTRL: c.value = {63'b0, enable};
+        REG_CTRL: begin
+          c.value_kind = VALUE_SETTING;
+          c.value = {63'b0, enable};
+        end
         REG_STATUS: c.value_kind = VALUE_STATUS;
-        REG_LOG_BASE: c.value = log_base;
-        REG_LOG_SIZE: c.value = 64'(log_size);
-        REG_AGE_LIMIT: c.value = age_limit;
-        REG_RUN_HOLD: c.value = run_hold;
+        REG_LOG_BASE: begin
+          c.value_kind = VALUE_SETTING;
+          c.value = log_base;
+        end
+        REG_LOG_SIZE: begin
+          c.value_kind = VALUE_SETTING;
+          c.value = 64'(log_size);
+        end
+        REG_AGE_LIMIT: begin
+          c.value_kind = VALUE_SETTING;
+          c.value = age_limit;
+        end
+        REG_RUN_HOLD: begin
+          c.value_kind = VALUE_SETTING;
+          c.value = run_hold;
+        end
         REG_HEAD: begin
           c.value = 64'(head);
           if (!quiet_before || fatal) begin
@@ -738,12 +809,16 @@ package wcj_model_pkg;
       endcase
     endfunction
 
-    // Whether a response may carry this status
+    // Whether a response may carry this status. Headers are formed in command order, so once one
+    // has been answered FATAL every later one is, unless its opcode, count or length is bad.
     function bit status_allowed(wcj_cmd c, bit [3:0] status, longint unsigned now);
       bit [7:0] allowed;
       allowed = c.allowed;
-      if (fatal && now > fatal_at && c.status != ST_BAD_REQUEST && c.status != ST_FRAMING) begin
+      if (fatal && now > fatal_at && !c.malformed) begin
         allowed[ST_FATAL] = 1;
+      end
+      if (fatal_answered && !c.malformed) begin
+        allowed = 8'(1) << ST_FATAL;
       end
       if (status > 7) begin
         return 0;
@@ -759,10 +834,22 @@ package wcj_model_pkg;
     function void check_register(wcj_cmd c, bit [63:0] got, bit [3:0] status, longint unsigned now);
       string what;
       what = c.name();
+
+      // HEAD and DURABLE are free once fatal
+      if (fatal && c.value_kind == VALUE_EXACT && c.address inside {REG_HEAD, REG_DURABLE}) begin
+        c.value_kind = VALUE_POINTER;
+      end
       case (c.value_kind)
         VALUE_EXACT: begin
           if (got !== c.value) begin
             fail($sformatf("%s returned 0x%0h, expected 0x%0h", what, got, c.value));
+          end
+        end
+        // CTRL, LOG_BASE, LOG_SIZE, AGE_LIMIT and RUN_HOLD, as every CFG_WR ahead left them
+        VALUE_SETTING: begin
+          if (got !== formed_register(c.address)) begin
+            fail($sformatf("%s returned 0x%0h, expected 0x%0h from the CFG_WRs answered OK ahead of it", what, got,
+                           formed_register(c.address)));
           end
         end
         VALUE_POINTER: begin
@@ -962,6 +1049,9 @@ package wcj_model_pkg;
       if (c.opcode == OP_WRITE && status == ST_OK && aging_steady) begin
         forced_floor += c.overflows;
       end
+      if (status == ST_FATAL) begin
+        fatal_answered = 1;
+      end
       if (status != ST_OK) begin
         answered[COUNT_ERRORS]++;
       end else if (c.opcode == OP_WRITE) begin
@@ -978,6 +1068,13 @@ package wcj_model_pkg;
       end
       if (c.deferred && status == ST_REFUSED && idle_known) begin
         fail($sformatf("%s was refused in an idle journal", c.name()));
+      end
+
+      // Take a CFG_WR's effect as its header was formed
+      if (c.opcode == OP_CFG_WR && status == ST_OK) begin
+        commit_cfg_write(c);
+      end else if (c.opcode == OP_CFG_WR && c.status == ST_OK && !c.deferred) begin
+        restore_settings();
       end
     endfunction
 
