@@ -4345,9 +4345,11 @@ module wcj_tb;
   endfunction
 
   // Prepare the next test of a list: a core reset clears the journal and the model, and every
-  // knob goes back to its start. The TAP keeps its state.
+  // knob goes back to its start. The TAP keeps its state. The stall watch restarts, since a test
+  // of the TAP alone can leave the ports quiet for longer than its limit.
   task automatic next_test();
     core_reset(4, null, "before the next test");
+    last_activity = cycle;
     host_gap_pct = 0;
     rsp_ready_pct = 100;
     host_pause_beat = -1;
