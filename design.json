@@ -54,7 +54,7 @@
       "+test=rewrite",
       "+test=throttle",
       "+test=disable",
-      "+test=mbist",
+      "+test=mbist,mbist_end",
       "+test=reset",
       "+test=stress,random +seeds=31:188:192:260:342:368:596:2:11:13:14:21:22:40:48",
       "+test=review",

@@ -192,10 +192,22 @@ module wcj_tb;
 
   localparam real TCK_HALF_NS = 20.0;
 
+  // A test can stretch one low phase of TCK to place a later Update-DR fall on a chosen clk
+  // edge. The TAP keeps its state while TCK is low, as IEEE 1149.1 requires.
+  real tck_stretch_ns = 0.0;
+
   initial begin
+    real low_ns;
     tck = 0;
     #7.3;
-    forever #(TCK_HALF_NS) tck = ~tck;
+    forever begin
+      low_ns = TCK_HALF_NS + tck_stretch_ns;
+      tck_stretch_ns = 0.0;
+      #(low_ns);
+      tck = 1;
+      #(TCK_HALF_NS);
+      tck = 0;
+    end
   end
 
   // Count cycles
@@ -3102,6 +3114,166 @@ module wcj_tb;
     tap_mbist_run(0);
   endtask
 
+  // MBIST clear around the March's last access
+
+  // The March starts on the edge where host_cmd_ready first reads low and makes its 2,560
+  // accesses one a cycle, the last on edge 2,560. A clear reaches the core on the third or
+  // fourth edge after its fall, so a fall before edge 2,555 reaches it two edges before the last
+  // access at the latest and one before edge 2,560 two edges after it at the earliest. A fall
+  // between them may end the March either way.
+  localparam int MARCH_LAST_ACCESS = 2560;
+  localparam int END_ABORT_LAST = MARCH_LAST_ACCESS - 5;
+  localparam int END_COMPLETE_FIRST = MARCH_LAST_ACCESS;
+  localparam int COMPLETE_REOPEN_EDGE = 270;
+  localparam int END_OFFSETS[8] = '{2553, 2555, 2556, 2557, 2558, 2559, 2560, 2562};
+
+  int end_aborts;
+  int end_completions;
+
+  // Find the time of the rising clk edge with the label given, on the clock as simulated
+  task automatic edge_time(longint unsigned label, output real at, output real period);
+    real first_fall;
+    @(negedge clk);
+    first_fall = $realtime;
+    @(negedge clk);
+    period = $realtime - first_fall;
+
+    // At a falling edge, cycle holds the label of the next rising edge
+    at = $realtime + period / 2.0 + real'(longint'(label) - longint'(cycle)) * period;
+  endtask
+
+  // Clear run with the Update-DR fall just before the edge given. The scan takes six TCK falls
+  // from Run-Test/Idle, so a low phase of TCK is stretched to put the sixth where it is needed.
+  task automatic tap_clear_before(longint unsigned label);
+    real at;
+    real period;
+    real fall_at;
+    bit [63:0] unused;
+    if (tap_instruction != 4'b1000 || !tap_idle) begin
+      fail("the clear of run needs MBIST_CTRL selected and the TAP in Run-Test/Idle");
+    end
+    edge_time(label, at, period);
+
+    // Fall 0.4 of a period ahead of the edge, clear of both clk edges
+    fall_at = at - 0.4 * period;
+    do begin
+      @(negedge tck);
+    end while (fall_at - $realtime >= 14.0 * TCK_HALF_NS);
+    if (fall_at - $realtime < 12.0 * TCK_HALF_NS) begin
+      fail($sformatf("the clear of run before edge %0d is due %0.1f ns after the TCK fall, too soon for a DR scan", label,
+                     fall_at - $realtime));
+    end
+    tck_stretch_ns = fall_at - $realtime - 12.0 * TCK_HALF_NS;
+    tap_dr(1, 0, unused);
+  endtask
+
+  // Assert trst_n just before the edge given
+  task automatic trst_before(longint unsigned label);
+    real at;
+    real period;
+    edge_time(label, at, period);
+    #(at - 0.4 * period - $realtime);
+    tap_trst(30);
+  endtask
+
+  // One case: start a March in the idle journal, then clear run or assert trst_n with the fall
+  // just before edge offset of the March, and check the outcome against the rule that applies
+  task automatic mbist_end_case(int offset, bit by_trst);
+    bit [25:0] status;
+    bit [25:0] expected;
+    longint unsigned fall;
+    longint unsigned cleared_at;
+    longint unsigned start;
+    longint edge_count;
+    int bound;
+    bit completed;
+    string how;
+    string what;
+    string outcome;
+    how = by_trst ? "trst_n" : "the clear of run";
+    what = $sformatf("%s falling before edge %0d of the March", how, offset);
+
+    // Start the March and note the edge where it closed the command port
+    tap_mbist_run(1);
+    wait_bist_busy();
+    fall = ready_last_high + 1;
+    abort_watch = 1;
+
+    // Clear run or reset the TAP
+    if (by_trst) begin
+      trst_before(fall + longint'(offset));
+      cleared_at = trst_fall_cycle;
+    end else begin
+      tap_clear_before(fall + longint'(offset));
+      cleared_at = dr_update_cycle;
+    end
+    if (cleared_at != fall + longint'(offset)) begin
+      fail($sformatf("the case was not set up: %s fell before edge %0d of the March", what, cleared_at - fall));
+    end
+
+    // Wait for the command port, then read the outcome
+    start = cycle;
+    while (abort_watch && cycle < start + 4000) begin
+      @(posedge clk);
+    end
+    if (abort_watch) begin
+      fail($sformatf("host_cmd_ready still low 4000 cycles after %s", what));
+      abort_watch = 0;
+    end
+    edge_count = longint'(reopened_at) - longint'(cleared_at) + 1;
+    tap_mbist_status(status);
+    completed = status[1];
+    outcome = completed ? "completed" : "aborted";
+    bound = completed ? COMPLETE_REOPEN_EDGE : ABORT_REOPEN_EDGE;
+    expected = completed ? 26'h2 : 26'h0;
+    if (completed) begin
+      end_completions++;
+    end else begin
+      end_aborts++;
+    end
+    $display("PROGRESS %s: %s: %s, host_cmd_ready high again on edge %0d after the fall (bound %0d): %s", test_name, what,
+             outcome, edge_count, bound, mbist_text(status));
+
+    // Check the outcome against its rule
+    if (status != expected) begin
+      fail($sformatf("%s: MBIST_STATUS %s, expected %s for a March %s on good SRAMs", what, mbist_text(status),
+                     mbist_text(expected), outcome));
+    end
+    if (completed && offset <= END_ABORT_LAST) begin
+      fail($sformatf("%s reached the core during the March's accesses, yet the March completed", what));
+    end
+    if (!completed && offset >= END_COMPLETE_FIRST) begin
+      fail($sformatf("%s reached the core after the March's last access, yet the March was aborted", what));
+    end
+    if (edge_count > longint'(bound)) begin
+      fail($sformatf("host_cmd_ready first high on clock edge %0d after %s, later than edge %0d for a March %s",
+                     edge_count, what, bound, outcome));
+    end
+  endtask
+
+  // Sweep the clear of run over the end of the March, then trst_n once on each side
+  task automatic test_mbist_end();
+    host_gap_pct = 0;
+    rsp_ready_pct = 100;
+
+    // Let every case report on a faulty block
+    error_limit = 80;
+    end_aborts = 0;
+    end_completions = 0;
+    check_disabled_idle();
+    foreach (END_OFFSETS[i]) begin
+      mbist_end_case(END_OFFSETS[i], 0);
+    end
+    mbist_end_case(END_ABORT_LAST - 2, 1);
+    mbist_end_case(END_COMPLETE_FIRST + 2, 1);
+    $display("PROGRESS %s: %0d Marches aborted and %0d completed by clears around the last access", test_name, end_aborts,
+             end_completions);
+    if (end_aborts == 0 || end_completions == 0) begin
+      fail($sformatf("clears around the March's last access gave %0d aborts and %0d completed Marches, and both must occur",
+                     end_aborts, end_completions));
+    end
+  endtask
+
   // Every macro written and read by the March
 
   // Instance of each macro, by its fail bit less 4, as the end of its path
@@ -4166,8 +4338,9 @@ module wcj_tb;
   // Run selection
 
   // Each test runs in a process of its own, started when the count of started tests changes
-  localparam string TEST_NAMES[16] = '{"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress",
-                                       "review", "window", "log", "hazard", "tail", "random", "cases", "mbist_race"};
+  localparam string TEST_NAMES[17] = '{"workload", "index", "rewrite", "throttle", "disable", "mbist", "reset", "stress",
+                                       "review", "window", "log", "hazard", "tail", "random", "cases", "mbist_race",
+                                       "mbist_end"};
 
   int test_started = 0;
   bit test_done = 0;
@@ -4327,6 +4500,16 @@ module wcj_tb;
       @(test_started);
       if (test_name == "mbist_race") begin
         test_mbist_race();
+        test_done = 1;
+      end
+    end
+  end
+
+  initial begin : run_mbist_end
+    forever begin
+      @(test_started);
+      if (test_name == "mbist_end") begin
+        test_mbist_end();
         test_done = 1;
       end
     end
