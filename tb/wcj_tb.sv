@@ -4156,6 +4156,32 @@ module wcj_tb;
     read_error(1, 0);
   endtask
 
+  // Every address without a register reads OK with data 0
+  task automatic case_unmapped();
+    wcj_cmd reads[$];
+    int wrong;
+    rsp_ready_pct = 50;
+    for (int address = 16; address < 256; address++) begin
+      reads.push_back(make_cfg_read(8'(address)));
+      send(reads[reads.size() - 1]);
+    end
+    wait_all(20000);
+    rsp_ready_pct = 100;
+    wrong = 0;
+    foreach (reads[i]) begin
+      if (!reads[i].done || reads[i].got_status != ST_OK || reads[i].got_data != 0) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s answered %s with data 0x%0h, expected OK with data 0 for an address with no register",
+                         reads[i].name(), reads[i].done ? status_name(reads[i].got_status) : "nothing",
+                         reads[i].got_data));
+        end
+      end
+    end
+    $display("PROGRESS %s: %0d CFG_RDs of addresses 0x10 to 0xFF, %0d not answered OK with data 0", test_name,
+             reads.size(), wrong);
+  endtask
+
   // A WRITE in the flood is answered within 300 cycles of being queued: two one-beat READs
   // ahead of it (each held at most 16 cycles by the read engine's four slots), its 17 beats,
   // 16 cycles for a place in the bank queue behind four lookups, 40 to stage and issue the
@@ -4312,6 +4338,7 @@ module wcj_tb;
     case (name)
       "error": case_read_error();
       "flood": case_read_flood();
+      "unmapped": case_unmapped();
       default: fail($sformatf("unknown case %s", name));
     endcase
     if (errors == errors_before) begin
@@ -4332,6 +4359,7 @@ module wcj_tb;
     end else begin
       run_case("error");
       run_case("flood");
+      run_case("unmapped");
     end
   endtask
 
