@@ -4182,6 +4182,191 @@ module wcj_tb;
              reads.size(), wrong);
   endtask
 
+  // Commands around an AXI4 error, with the status that each must get and, for a CFG_RD, its value
+  localparam int FATAL_LOG_SIZE = 12;
+  localparam bit [63:0] FATAL_AGE_LIMIT = 64'hF_FFFF;
+  localparam bit [63:0] FATAL_RUN_HOLD = 64'd512;
+
+  wcj_cmd fatal_commands[$];
+  bit [3:0] fatal_status[$];
+  wcj_cmd fatal_reads[$];
+  bit [63:0] fatal_values[$];
+
+  function automatic void fatal_expect(wcj_cmd c, bit [3:0] status);
+    send(c);
+    fatal_commands.push_back(c);
+    fatal_status.push_back(status);
+  endfunction
+
+  function automatic void fatal_read(bit [7:0] address, bit [63:0] value);
+    wcj_cmd c;
+    c = make_cfg_read(address);
+    fatal_expect(c, ST_FATAL);
+    fatal_reads.push_back(c);
+    fatal_values.push_back(value);
+  endfunction
+
+  // Queue a WRITE, a READ of held sectors, CFG_WRs that must change nothing with CFG_RDs of
+  // their registers, and commands with a bad opcode, count or length. The fatal check comes
+  // before the register, refusal and LOG_SIZE checks, so those CFG_WRs are FATAL too.
+  function automatic void fatal_mix(bit [35:0] lba, int round);
+    wcj_cmd c;
+    fatal_expect(make_write(lba + 36'h40, 2), ST_FATAL);
+    fatal_expect(make_read(lba, 2), ST_FATAL);
+    fatal_expect(make_cfg_write(REG_CTRL, 0), ST_FATAL);
+    fatal_read(REG_CTRL, 1);
+    fatal_expect(make_cfg_write(REG_AGE_LIMIT, 64'h123 + 64'(round)), ST_FATAL);
+    fatal_expect(make_cfg_write(REG_RUN_HOLD, 64'd77 + 64'(round)), ST_FATAL);
+    fatal_expect(make_cfg_write(REG_LOG_SIZE, 9), ST_FATAL);
+    fatal_expect(make_cfg_write(REG_LOG_SIZE, 30), ST_FATAL);
+    fatal_expect(make_cfg_write(REG_HEAD, 5), ST_FATAL);
+    fatal_expect(framed(4'd9, 1, 1), ST_BAD_REQUEST);
+    fatal_expect(framed(OP_READ, 0, 1), ST_BAD_REQUEST);
+    fatal_expect(framed(OP_WRITE, 1, 5), ST_FRAMING);
+    c = framed(OP_CFG_WR, 1, 2);
+    c.data = 0;
+    fatal_expect(c, ST_FRAMING);
+    fatal_read(REG_CTRL, 1);
+    fatal_read(REG_AGE_LIMIT, FATAL_AGE_LIMIT);
+    fatal_read(REG_RUN_HOLD, FATAL_RUN_HOLD);
+    fatal_read(REG_LOG_SIZE, 64'(FATAL_LOG_SIZE));
+    fatal_read(8'h80, 0);
+    fatal_read(REG_ID, ID_VALUE);
+  endfunction
+
+  // Check every queued command's answer and every CFG_RD's value
+  function automatic void fatal_check(string what);
+    int wrong;
+    wrong = 0;
+    foreach (fatal_commands[i]) begin
+      if (!expect_answer(what, fatal_commands[i], fatal_status[i])) begin
+        wrong++;
+      end
+    end
+    foreach (fatal_reads[i]) begin
+      if (fatal_reads[i].done && fatal_reads[i].got_data != fatal_values[i]) begin
+        fail($sformatf("%s: %s returned 0x%0h, expected 0x%0h as no CFG_WR answered FATAL takes effect", what,
+                       fatal_reads[i].name(), fatal_reads[i].got_data, fatal_values[i]));
+        wrong++;
+      end
+    end
+    $display("PROGRESS %s: %s: %0d commands answered, %0d not as the fatal rule gives", test_name, what,
+             fatal_commands.size(), wrong);
+    fatal_commands.delete();
+    fatal_status.delete();
+    fatal_reads.delete();
+    fatal_values.delete();
+  endfunction
+
+  // Wait for the armed error response to be taken at the port
+  task automatic wait_fatal(string what, int bound);
+    longint unsigned start;
+    start = cycle;
+    while (!model.fatal && cycle < start + longint'(bound)) begin
+      @(posedge clk);
+    end
+    if (!model.fatal) begin
+      fail($sformatf("%s: the armed error response was never returned", what));
+    end
+  endtask
+
+  // A WRITE whose B response carries SLVERR, with the host holding host_rsp_ready low from before
+  // the error until well after it. A CFG_RD's header and a READ's OK header ahead of the WRITE
+  // are formed and held by then, so both keep OK and the READ sends all its data as written.
+  task automatic fatal_write_error();
+    string what;
+    wcj_cmd ahead;
+    wcj_cmd read;
+    longint unsigned beats_before;
+    what = "B SLVERR with the responses held";
+    $display("PROGRESS %s: %s", test_name, what);
+    latency_min = '{40, 40};
+    latency_max = '{60, 60};
+    b_latency_min = 40;
+    b_latency_max = 60;
+    rsp_ready_pct = 100;
+    setup_log(FATAL_LOG_SIZE, 40'hC_0000_0000, int'(FATAL_AGE_LIMIT), int'(FATAL_RUN_HOLD));
+    run_cmd(make_write(36'h6_0010, 2));
+    wait_all(20000);
+    record_clear();
+    record_on = 1;
+
+    // Hold the responses and let the two ahead form theirs
+    rsp_ready_pct = 0;
+    tick(2);
+    beats_before = rsp_beats;
+    ahead = make_cfg_read(REG_AGE_LIMIT);
+    read = make_read(36'h6_0010, 2);
+    send(ahead);
+    send(read);
+    tick(400);
+    if (host_rsp_valid !== 1'b1 || host_rsp_data[31:16] !== ahead.tag) begin
+      fail($sformatf("%s: the case was not set up: the response of %s is not offered 400 cycles after it was sent", what,
+                     ahead.name()));
+    end
+
+    // Send the WRITE with its error armed and the mix behind it, then more once the error is taken
+    b_error_after = int'(u_axi.b_scheduled);
+    fatal_expect(make_write(36'h6_0100, 1), ST_FATAL);
+    fatal_mix(36'h6_0010, 0);
+    wait_fatal(what, 4000);
+    tick(2 * FATAL_SLACK);
+    fatal_mix(36'h6_0010, 1);
+    tick(300);
+    if (rsp_beats != beats_before) begin
+      fail($sformatf("%s: the case was not set up: the host took %0d response beats while it held them", what,
+                     rsp_beats - beats_before));
+    end
+
+    // Take the responses and check each
+    rsp_ready_pct = 100;
+    wait_all(20000);
+    if (expect_answer(what, ahead, ST_OK) && ahead.got_data != FATAL_AGE_LIMIT) begin
+      fail($sformatf("%s: %s returned 0x%0h, expected 0x%0h", what, ahead.name(), ahead.got_data, FATAL_AGE_LIMIT));
+    end
+    expect_read(what, read, 8'h03);
+    fatal_check(what);
+    record_on = 0;
+    core_reset(4, null, $sformatf("after the %s", what));
+  endtask
+
+  // A READ whose AXI4 read returns SLVERR on its first beat, with the mix queued behind it and
+  // sent again after the error, while the host takes every response at once
+  task automatic fatal_read_error();
+    string what;
+    what = "R SLVERR with the responses taken";
+    $display("PROGRESS %s: %s", test_name, what);
+    latency_min = '{40, 40};
+    latency_max = '{60, 60};
+    b_latency_min = 40;
+    b_latency_max = 60;
+    rsp_ready_pct = 100;
+    corrupt_error_beats = 1;
+    setup_log(FATAL_LOG_SIZE, 40'hC_1000_0000, int'(FATAL_AGE_LIMIT), int'(FATAL_RUN_HOLD));
+    run_cmd(make_write(36'h6_0210, 2));
+    run_cmd(make_write(36'h6_0240, 1));
+    wait_all(20000);
+    record_clear();
+    record_on = 1;
+    r_error_after[0] = int'(u_axi.r_presented[0]);
+    fatal_expect(make_read(36'h6_0240, 1), ST_FATAL);
+    fatal_mix(36'h6_0210, 0);
+    wait_fatal(what, 4000);
+    wait_all(20000);
+    tick(2 * FATAL_SLACK);
+    fatal_mix(36'h6_0210, 1);
+    wait_all(20000);
+    fatal_check(what);
+    record_on = 0;
+    core_reset(4, null, $sformatf("after the %s", what));
+    corrupt_error_beats = $test$plusargs("corrupt_error_beats");
+  endtask
+
+  task automatic case_fatal();
+    fatal_write_error();
+    fatal_read_error();
+  endtask
+
   // A WRITE in the flood is answered within 300 cycles of being queued: two one-beat READs
   // ahead of it (each held at most 16 cycles by the read engine's four slots), its 17 beats,
   // 16 cycles for a place in the bank queue behind four lookups, 40 to stage and issue the
@@ -4339,6 +4524,7 @@ module wcj_tb;
       "error": case_read_error();
       "flood": case_read_flood();
       "unmapped": case_unmapped();
+      "fatal": case_fatal();
       default: fail($sformatf("unknown case %s", name));
     endcase
     if (errors == errors_before) begin
@@ -4360,6 +4546,7 @@ module wcj_tb;
       run_case("error");
       run_case("flood");
       run_case("unmapped");
+      run_case("fatal");
     end
   endtask
 
