@@ -4537,16 +4537,18 @@ module wcj_tb;
     end
   endtask
 
+  // Call run_case from one place, since the simulator copies the whole case list into each call
   task automatic test_cases();
     string only;
+    string names[$];
     error_limit = 200;
     if ($value$plusargs("case=%s", only)) begin
-      run_case(only);
+      names.push_back(only);
     end else begin
-      run_case("error");
-      run_case("flood");
-      run_case("unmapped");
-      run_case("fatal");
+      names = '{"error", "flood", "unmapped", "fatal"};
+    end
+    foreach (names[i]) begin
+      run_case(names[i]);
     end
   endtask
 
