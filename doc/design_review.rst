@@ -227,7 +227,7 @@ where ``make model`` shows each fault stopped by its check.
      - The specification gave STATUS a reset value of 0, where the first CFG_RD after a reset reads 0x1, and said that clearing ``run`` or asserting ``trst_n`` aborts a March, where a clear that reaches the core after the last access lets it complete. It left open when a configuration access samples or takes effect, bits outside a register's field, an address with no register, which commands an AXI4 error answers FATAL, the pointers once fatal, and the AGE_LIMIT range that ages anything.
      - minor
      - Documents only: the interface specification and the integration notes state release 1.3's behaviour, which serves the host and meets the requirements.
-     - simulation probes that were not kept; the ``mbist_race`` case reads STATUS as exactly 0x1 after every reset. The bench does not check a clear after the last access, the 270th-edge bound, a CFG_RD of an address with no register or which commands an AXI4 error answers FATAL, and the reference model applies a CFG_WR when its last beat is taken, not when its response is formed, which differs only once the journal is fatal
+     - ``mbist,mbist_end`` run: clears of ``run`` falling before edges 2,553 to 2,562 of the March and ``trst_n`` before edges 2,553 and 2,562, six aborted with ``host_cmd_ready`` high again on edge 262 (bound 263) and four completed with ``done`` and high again on edges 266 to 269 (bound 270); ``hazard,cases,mbist_race`` run, case ``unmapped`` (a CFG_RD of each of the 240 addresses without a register) and case ``fatal`` (a B and an R SLVERR, each with 39 commands around it, with the responses held and taken); the reference model applies a CFG_WR when its response is formed, in every run; the ``mbist_race`` case reads STATUS as exactly 0x1 after every reset. Bits outside a field and the AGE_LIMIT range that ages anything rest on simulation probes that were not kept
 
 Mutant survivors
 ----------------

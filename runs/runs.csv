@@ -85,3 +85,6 @@ r14_clean_3e80200,3e80200,16,whole sign-off,94925,80.6,,8.1,0,0,,release_1_4.rst
 r14_ci_5ede2cf,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,release_1_4.rst
 probe_hot_set,5538e3a,16,bench probe,,,,,,,,hot_set.rst
 hold_census_3e80200,3e80200,16,final (census),94925,,,,,,,hold_buffers.rst
+tests_f7cdde5,3e80200,16,whole sign-off,94925,80.6,,8.1,0,0,,interface_rules.rst
+ci_72fbb95,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,hot_set.rst
+ci_f7cdde5,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,interface_rules.rst
