@@ -81,8 +81,11 @@ The last two lines come from the reference model's own comparison of each
 response. In the FATAL run the case's own check follows (``ERROR cycle 1481:
 B SLVERR with the responses held: CFG_RD tag 12 reg 0x01 returned 0x0,
 expected 0x1 as no CFG_WR answered FATAL takes effect``). In the unmapped
-run the model's 200 lines reached the run's error limit first, so the case's
-own check was not seen to fire.
+run the model's 200 lines reached the run's error limit first. With the limit
+raised to 2,000 in the planted copy's bench, the case's own check fired too
+(``ERROR cycle 1015: CFG_RD tag 0 reg 0x10 answered OK with data 0x10,
+expected OK with data 0 for an address with no register``, then ``240 CFG_RDs
+of addresses 0x10 to 0xFF, 240 not answered OK with data 0``).
 
 Build time
 ----------
