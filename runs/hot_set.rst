@@ -30,7 +30,8 @@ stream, and adds:
   over the same span. The run then drains, and the model checks every
   response, AXI4 transaction and the backend image as in every bench run.
 
-To repeat: ``git apply runs/probes/hot_set.patch``, ``make bench-build``, then
+To repeat, in a checkout of ``5538e3a`` (the patch does not apply to the
+later bench): ``git apply runs/probes/hot_set.patch``, ``make bench-build``, then
 ``build/bench/obj/wcj_tb +test=hotprobe +seed=N +period_ns=0.9009``.
 
 Results
