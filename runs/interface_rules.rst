@@ -117,3 +117,47 @@ netlist the ``mbist,mbist_end`` run took 188 s of CPU from seed 1 (137 s for
 ``mbist`` at release 1.4) and ``hazard,cases,mbist_race`` 200 s (198 s).
 Every other figure equals release 1.4's, and ``runs/signoff.csv`` was
 rewritten unchanged.
+
+Plants on the bench's first form
+--------------------------------
+
+The checks were also run, before the change of build, on copies with these
+faults planted, all reverted afterwards. ``done`` eight cycles late gave
+``host_cmd_ready first high on clock edge 277 ... later than edge 270``. A
+clear during the drain that aborts gave ``the clear of run falling before
+edge 2560 of the March reached the core after the March's last access, yet
+the March was aborted``. A register file that sees only ``cfg_addr[3:0]``
+gave ``CFG_RD tag 0 reg 0x10 returned 0x57434a01, expected 0x0``, then the
+case's own line, with 75 of the 240 reads nonzero. A fatal flag 40 cycles
+late was caught by the case alone (``READ tag 54 ... answered OK with
+coverage 0x01 and 16 data beats, expected FATAL with no data beats``); the
+model allows OK or FATAL within 8 cycles of an error and missed it. With
+the model of release 1.4, the ``fatal`` case gave 12 false errors on the
+unchanged RTL, the first ``CFG_RD tag 12 reg 0x01 returned 0x1, expected
+0x0``.
+
+Weaknesses
+----------
+
+- The end-of-March check accepts either outcome for falls before edges 2,556
+  to 2,559, no run in RTL simulation takes the synchroniser's fourth-edge
+  latency, and no lower bound is set on the edge where the port reopens. A
+  completed March reopens on the same edge whatever the offset, one edge
+  inside the bound of 270 at the boundary.
+- Unmapped addresses are read only in a disabled, idle journal, and once
+  while fatal.
+- The ``fatal`` case covers a B error on a one-sector WRITE and an R error
+  on a log read for a READ. An error on a gather read is met only by the
+  ``stress`` run. LOG_BASE is not read back. After a B error the commands
+  behind it are accepted only once the host takes its responses, since the
+  CFG_WR behind the failing WRITE waits to take effect.
+- Whether the held READ's header was formed before the error cannot be seen
+  at the ports. The case waits 400 cycles with its response offered.
+- While fatal, "no effect" of a CFG_WR is seen only through CFG_RD values.
+  Destage, ``STATUS.idle`` and MBIST starts are free then, so the effect of
+  CTRL, AGE_LIMIT or RUN_HOLD on them is not checked.
+- The model is stricter than the specification in one place. It expects no
+  AXI4 write for a WRITE whose last beat comes more than 8 cycles after the
+  error, where the specification allows any WRITE answered FATAL to reach the
+  log. The RTL writes none, so nothing fails, but another compliant design
+  could.
