@@ -875,16 +875,19 @@ checks every response, AXI4 transaction and backend run against the model. Its
 runs include a sustained workload of back-to-back 512 B writes with destage and
 read hits. The workload's writes go to a hot set small enough that each sector
 is written about twice before it ages, so destage moves about half of the
-written volume. The hot set is a range of consecutive sectors, so the extents
-merge and no write meets a full bucket. It has one 512 B read hit for every
+written volume. Its writes go in ascending LBA order in blocks of eight
+sectors, and each block is written again eight blocks later, so the writes of
+a block abut in the log and merge into one extent, a bucket holds at most three
+extents, and no write meets a full bucket. It has one 512 B read hit for every
 eight writes, an AXI4 read and write latency of 100 to 150 cycles and a log
 small enough to wrap, and its measured window starts once destage, retires and
 log reuse are running. It prints ``FIGURE cmd_beats_per_kcycle N``, the command
 beats accepted per 1,000 cycles while the host offers one every cycle, and it
-gives the activity for power. The line-rate target below is for this workload.
-A hot set that fills buckets makes writes wait for forced destages, as
-*Kutztown-WCJ interface* states under Requests that meet, and the target does
-not cover it.
+gives the activity for power. The line-rate target below is for this workload
+and depends on the order of its writes. Writes in another order, even to a
+range of consecutive sectors, split extents and fill buckets, so that writes
+wait for forced destages (*Kutztown-WCJ interface*, Requests that meet), and
+the target does not cover them.
 
 Each reset is tested alone, in mid-traffic, with an access in the first cycle
 after it ends. A short four-state simulation checks that no control output is

@@ -76,7 +76,9 @@ above 51,375 for 7; seed 3: 2,361 for 13). The project's workload meets no
 full bucket: its hot set, about 800 consecutive sectors from an address
 aligned to 8,192 sectors, stays within the 8,192 sectors that map one chunk to
 each of the 512 buckets, so each bucket holds one chunk's extents, which
-merge.
+merge. That reason is incomplete: the extents merge because of the order of
+the workload's writes, and the same consecutive sectors written in random
+order fill buckets (record *Order of the workload's writes*).
 
 Conclusion
 ----------

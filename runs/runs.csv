@@ -88,3 +88,4 @@ hold_census_3e80200,3e80200,16,final (census),94925,,,,,,,hold_buffers.rst
 tests_f7cdde5,3e80200,16,whole sign-off,94925,80.6,,8.1,0,0,,interface_rules.rst
 ci_72fbb95,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,hot_set.rst
 ci_f7cdde5,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,interface_rules.rst
+probe_write_order,1854282,16,bench probe,,,,,,,,write_order.rst
