@@ -76,6 +76,10 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CASE_PORTS = test_mode
 export PLACE_REPAIR_TIMING = 1
 export PLACE_SETUP_MARGIN = 0
+# Share of density overflow under which timing-driven global placement keeps the buffers and sizes of its own repair
+# passes; 0 keeps none, and the repair after placement buffers the placed design alone. At 1, release 1.4's placement
+# kept 574 um2 of them (+4.0% of cell area), and 2,644 more cells reached the final stage (record Release 1.5).
+export PLACE_KEEP_RESIZE = 0
 export PLACE_UTILIZATION_MAX = 75
 
 # Drop estimate of the placed design

@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/open.tcl
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# Place for timing and routes
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Place for timing and routes; the placer's own repairs keep their buffers only below PLACE_KEEP_RESIZE of overflow
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
 
 # Buffer the ports; those under case analysis need their buffer by hand
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
