@@ -55,7 +55,8 @@ puts "synthesis: [llength $kept] instantiated clock gates kept"
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# Search at SYNTH_EFFORT, which also keeps the build of the default effort where that rates better
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/reports/results.txt
 report_cell_usage -flat > $out/reports/cells.txt
