@@ -4182,6 +4182,42 @@ module wcj_tb;
              reads.size(), wrong);
   endtask
 
+  // CFG_WRs with every bit set outside the register's field, read back against the field widths of the specification
+  task automatic fields_check(bit [7:0] address, bit [63:0] data, bit [3:0] status, bit [63:0] expected, string what);
+    bit [63:0] value;
+    wcj_cmd c;
+    c = make_cfg_write(address, data);
+    run_cmd(c);
+    if (!c.done || c.got_status != status) begin
+      fail($sformatf("fields: %s: CFG_WR of 0x%016h answered %s, the specification gives %s", what, data,
+                     c.done ? status_name(c.got_status) : "nothing", status_name(status)));
+    end
+    cfg_read(address, value);
+    if (value != expected) begin
+      fail($sformatf("fields: %s: CFG_RD after a CFG_WR of 0x%016h gave 0x%016h, the specification gives 0x%016h", what,
+                     data, value, expected));
+    end
+  endtask
+
+  task automatic case_fields();
+    if (!model.idle_known || model.enable) begin
+      drain(40000);
+    end
+    fields_check(REG_LOG_BASE, '1, ST_OK, 64'h00FF_FFFF_F000, "LOG_BASE, bits 39:12");
+    fields_check(REG_LOG_BASE, 64'hA5A5_0012_3456_7FFF, ST_OK, 64'h0012_3456_7000, "LOG_BASE, bits 39:12");
+    fields_check(REG_AGE_LIMIT, '1, ST_OK, 64'hF_FFFF, "AGE_LIMIT, bits 19:0");
+    fields_check(REG_AGE_LIMIT, 64'h8000_0000_0010_0123, ST_OK, 64'h123, "AGE_LIMIT, bits 19:0");
+    fields_check(REG_RUN_HOLD, '1, ST_OK, 64'hFFFF, "RUN_HOLD, bits 15:0");
+    fields_check(REG_RUN_HOLD, 64'h0000_0001_0001_0200, ST_OK, 64'h200, "RUN_HOLD, bits 15:0");
+    fields_check(REG_LOG_SIZE, 64'hC, ST_OK, 64'hC, "LOG_SIZE");
+    fields_check(REG_LOG_SIZE, 64'h1_0000_000B, ST_BAD_REQUEST, 64'hC, "LOG_SIZE, checked on its whole value");
+    fields_check(REG_CTRL, 64'hFFFF_FFFF_FFFF_FFFE, ST_OK, 64'h0, "CTRL, bit 0");
+    fields_check(REG_CTRL, '1, ST_OK, 64'h1, "CTRL, bit 0");
+    fields_check(REG_CTRL, 64'hFFFF_FFFF_FFFF_FFFE, ST_OK, 64'h0, "CTRL, bit 0");
+    $display("PROGRESS %s: 11 CFG_WRs with bits outside their fields, each read back", test_name);
+    core_reset(4, null, "after the case fields");
+  endtask
+
   // Commands around an AXI4 error, with the status that each must get and, for a CFG_RD, its value
   localparam int FATAL_LOG_SIZE = 12;
   localparam bit [63:0] FATAL_AGE_LIMIT = 64'hF_FFFF;
@@ -4524,6 +4560,7 @@ module wcj_tb;
       "error": case_read_error();
       "flood": case_read_flood();
       "unmapped": case_unmapped();
+      "fields": case_fields();
       "fatal": case_fatal();
       default: fail($sformatf("unknown case %s", name));
     endcase
@@ -4545,7 +4582,7 @@ module wcj_tb;
     if ($value$plusargs("case=%s", only)) begin
       names.push_back(only);
     end else begin
-      names = '{"error", "flood", "unmapped", "fatal"};
+      names = '{"error", "flood", "unmapped", "fields", "fatal"};
     end
     foreach (names[i]) begin
       run_case(names[i]);
