@@ -4218,6 +4218,33 @@ module wcj_tb;
     core_reset(4, null, "after the case fields");
   endtask
 
+  // AGE_LIMIT at its boundary: 37 WRITEs of 8 sectors fill the first 296 sectors of a log of 512, one extent in each
+  // segment of 8, under the 384 at which the 75% rule ages TAIL's segment. The first extent is then 296 sectors behind
+  // the head, so AGE_LIMIT 296 ages nothing and 295 ages that extent alone, one run.
+  task automatic case_age_range();
+    int limits[2] = '{296, 295};
+    int expected[2] = '{0, 1};
+    bit [63:0] runs_before;
+    bit [63:0] runs_after;
+    foreach (limits[k]) begin
+      setup_log(9, 40'h5A_0000_0000, limits[k], 64);
+      cfg_read(REG_RUN_COUNT, runs_before);
+      for (int i = 0; i < 37; i++) begin
+        send(make_write(36'h2_0000_0000 + 36'(k * 4096) + 36'(8 * i), 8));
+      end
+      wait_all(40000);
+      tick(20000);
+      cfg_read(REG_RUN_COUNT, runs_after);
+      $display("PROGRESS %s: AGE_LIMIT %0d, 296 sectors written to a log of 512, %0d runs in the 20000 cycles after",
+               test_name, limits[k], runs_after - runs_before);
+      if (runs_after - runs_before != 64'(expected[k])) begin
+        fail($sformatf("age range: AGE_LIMIT %0d with the first extent 296 sectors behind the head gave %0d runs, not %0d",
+                       limits[k], runs_after - runs_before, expected[k]));
+      end
+    end
+    drain(60000);
+  endtask
+
   // Commands around an AXI4 error, with the status that each must get and, for a CFG_RD, its value
   localparam int FATAL_LOG_SIZE = 12;
   localparam bit [63:0] FATAL_AGE_LIMIT = 64'hF_FFFF;
@@ -4561,6 +4588,7 @@ module wcj_tb;
       "flood": case_read_flood();
       "unmapped": case_unmapped();
       "fields": case_fields();
+      "age_range": case_age_range();
       "fatal": case_fatal();
       default: fail($sformatf("unknown case %s", name));
     endcase
@@ -4582,7 +4610,7 @@ module wcj_tb;
     if ($value$plusargs("case=%s", only)) begin
       names.push_back(only);
     end else begin
-      names = '{"error", "flood", "unmapped", "fields", "fatal"};
+      names = '{"error", "flood", "unmapped", "fields", "age_range", "fatal"};
     end
     foreach (names[i]) begin
       run_case(names[i]);
