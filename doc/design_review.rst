@@ -221,19 +221,19 @@ where ``make model`` shows each fault stopped by its check.
      - func and mbist held the BIST select constant by case analysis, but the select is a core register that switches at speed when a March starts and ends. No check timed any path from it, and one of them (through ``slot_open`` in the index banks) decided the age scanner's handshake with a bank in one cycle, so a late select could leave the scanner waiting for a read that the bank never made. Timed without the case analysis on release 1.3's routed database, the select's worst path missed setup at SS by 250.6 ps.
      - minor
      - No case analysis holds the select. Each SRAM wrapper registers it with the rest of the BIST bus, and the banks close their slots from the hold register of R24, a cycle ahead of the select. Release 1.4, in the RTL and the constraints.
-     - sign-off's ``slack`` check in func and mbist at SS and FF on the release 1.4 layout; ``mbist`` run
+     - sign-off's ``slack`` check in func and mbist at SS and FF on the release 1.4 and 1.5 layouts; ``mbist`` run
    * - R27
      - reading of the interface specification against release 1.3
      - The specification gave STATUS a reset value of 0, where the first CFG_RD after a reset reads 0x1, and said that clearing ``run`` or asserting ``trst_n`` aborts a March, where a clear that reaches the core after the last access lets it complete. It left open when a configuration access samples or takes effect, bits outside a register's field, an address with no register, which commands an AXI4 error answers FATAL, the pointers once fatal, and the AGE_LIMIT range that ages anything.
      - minor
      - Documents only: the interface specification and the integration notes state release 1.3's behaviour, which serves the host and meets the requirements.
-     - ``mbist,mbist_end`` run: clears of ``run`` falling before edges 2,553 to 2,562 of the March and ``trst_n`` before edges 2,553 and 2,562, six aborted with ``host_cmd_ready`` high again on edge 262 (bound 263) and four completed with ``done`` and high again on edges 266 to 269 (bound 270); ``hazard,cases,mbist_race`` run, case ``unmapped`` (a CFG_RD of each of the 240 addresses without a register) and case ``fatal`` (a B and an R SLVERR, each with 39 commands around it, with the responses held and taken); the reference model applies a CFG_WR when its response is formed, in every run; the ``mbist_race`` case reads STATUS as exactly 0x1 after every reset. Bits outside a field and the AGE_LIMIT range that ages anything rest on simulation probes that were not kept
+     - ``mbist,mbist_end`` run: clears of ``run`` falling before edges 2,553 to 2,562 of the March and ``trst_n`` before edges 2,553 and 2,562, six aborted with ``host_cmd_ready`` high again on edge 262 (bound 263) and four completed with ``done`` and high again on edges 266 to 269 (bound 270); ``hazard,cases,mbist_race`` run, case ``unmapped`` (a CFG_RD of each of the 240 addresses without a register) and case ``fatal`` (a B and an R SLVERR, each with 39 commands around it, with the responses held and taken); the reference model applies a CFG_WR when its response is formed, in every run; the ``mbist_race`` case reads STATUS as exactly 0x1 after every reset; case ``fields`` (eleven CFG_WRs with bits outside the fields of CTRL, LOG_BASE, AGE_LIMIT, RUN_HOLD and LOG_SIZE, read back) and case ``age_range`` (AGE_LIMIT 296 and 295 with an extent 296 sectors behind the head, below the 75% rule: no run, then one) in the same run. The bound above which AGE_LIMIT ages nothing follows from the 75% rule and is not checked on its own
 
 Mutant survivors
 ----------------
 
-At release 1.4 sign-off's mutant check catches all 30 of its mutants and 19
-of 20 in control logic, and the survivor is the age scanner's ``slot_free``
+At releases 1.4 and 1.5 (the same RTL and bench) sign-off's mutant check
+catches all 30 of its mutants and 19 of 20 in control logic, and the survivor is the age scanner's ``slot_free``
 mutant below. At release 1.3 it caught 29 of 30 and 19 of 20, and 30 of 30 once the tail run's pressure case holds
 an unaged entry in every way of one bucket. The MBIST run now clears a word
 in chosen macros and checks every fail bit, which catches the BIST request

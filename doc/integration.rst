@@ -8,12 +8,16 @@ tile's process and temperature monitor. Ports, packets, registers and the
 behaviour of each reset are specified in *Kutztown-WCJ interface*. These notes
 say what the chip must provide around the block.
 
-Release 1.4 is laid out afresh from fixed RTL by the released flow. Its
-ports, pin order, outline, bumps, keep-out and power grid are those of
-releases 1.1 to 1.3, so a chip floorplan made for release 1.1 stands, but
-the cells and wires inside are new. Three things change at the test access
-port and the command port (*Kutztown-WCJ interface*, section Test access
-port):
+Release 1.5 is release 1.4's RTL and constraints, synthesized and laid out
+again by the released flow with a higher synthesis effort and a placement
+that keeps no buffers of the placer's own repair. Its ports, pin order,
+outline, bumps, keep-out and power grid are those of releases 1.1 to 1.4, so
+a chip floorplan made for release 1.1 stands, but the cells and wires inside
+are new, and nothing changes in the behaviour at the ports.
+
+Release 1.4, laid out afresh from fixed RTL, changed three things at the
+test access port and the command port (*Kutztown-WCJ interface*, section
+Test access port), and release 1.5 keeps them:
 
 - An MBIST start that passes its check lowers ``host_cmd_ready`` for one
   cycle and is checked again, so a command beat taken on the edge on which
@@ -40,18 +44,19 @@ A destage run whose log read fails still reaches the backend with the data
 returned, and the backend stream cannot mark it (design review table, R23).
 Treat the runs after a fatal error of the journal as suspect.
 
-The timing at the ports moved a little. Setup at SS is +80.6 ps (+77.3 ps in
-release 1.3), and the worst hold at FF is +8.1 ps, at the input
-``host_cmd_data[158]``, against +5.9 ps at ``host_cmd_data[33]`` in release
-1.3, so the chip has 2.2 ps more hold margin at the inputs than before.
-The hand-off views of release 1.4 (``make handoff``) read back in full: the
+The timing at the ports moved a little. Setup at SS is +75.9 ps (+80.6 ps in
+release 1.4), and the worst hold at FF is +8.6 ps, at the input
+``host_cmd_data[32]``, against +8.1 ps at ``host_cmd_data[158]`` in release
+1.4, so the chip has 0.5 ps more hold margin at the inputs than before.
+The hand-off views of release 1.5 (``make handoff``) read back in full: the
 LEF, the netlist equivalence, the timing read-back and the timing models at
-SS, TT and FF, each within 1.0 ps of sign-off at every port.
+SS, TT and FF, each within 1.0 ps of sign-off at every port (0.95 ps at SS,
+setup at ``scan_out[10]``).
 
 Each figure measured on a layout is given once, with the run that it comes
-from. The figures under Figures come from the whole sign-off of release 1.4
-and the routed layout that it judged (record *Release 1.4*). The figures of
-releases 1.0 to 1.3 are in their records.
+from. The figures under Figures come from the whole sign-off of release 1.5
+and the routed layout that it judged (record *Release 1.5*). The figures of
+releases 1.0 to 1.4 are in their records.
 
 Outline
 -------
@@ -637,48 +642,48 @@ Liberty, so the power and IR figures do not rest on their timing view, but
 they are estimates as well, since no characterised SRAM power stands behind
 them.
 
-.. list-table:: Figures of release 1.4 (whole sign-off of a clean clone of commit ``3e80200``, and the target check and IR report after it)
+.. list-table:: Figures of release 1.5 (whole sign-off of a clean clone of commit ``e239d5f``, and the target check and IR report after it)
    :header-rows: 1
 
    * - Figure
      - Value
      - Estimate
    * - setup WNS, SS, func and mbist
-     - +80.6 ps
+     - +75.9 ps
      - yes, SRAM timing
    * - hold WNS, FF
-     - +8.1 ps, every mode (an input, ``host_cmd_data[158]``; +5.9 ps in release 1.3)
+     - +8.6 ps, every mode (an input, ``host_cmd_data[32]``; +8.1 ps in release 1.4)
      - yes, SRAM timing
    * - port budgets, every mode
      - met
      - no
    * - ``clk`` insertion at the registers, SS, and register skew
-     - 320.3 to 393.4 ps, 73.1 ps
+     - 294.0 to 370.7 ps, 76.7 ps
      - no
    * - port registers from the mean arrival, worst
-     - 32.1 ps (window 45 ps)
+     - 30.6 ps (window 45 ps)
      - no
    * - workload power, SS
-     - 106.9 mW
+     - 107.6 mW
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VDD
-     - 15.51 mV, 2.46%
+     - 14.03 mV, 2.23%
      - yes, SRAM power
    * - block's IR drop at 1.25 times, VSS
-     - 11.86 mV, 1.88%
+     - 12.94 mV, 2.05%
      - yes, SRAM power
    * - left for the chip at 1.25 times, VDD
-     - 3.39 mV, 0.54% (18.9 - 15.51 mV)
+     - 4.87 mV, 0.77% (18.9 - 14.03 mV)
      - yes, SRAM power
    * - left for the chip at 1.25 times, VSS
-     - 7.04 mV, 1.12% (18.9 - 11.86 mV)
+     - 5.96 mV, 0.95% (18.9 - 12.94 mV)
      - yes, SRAM power
    * - mean current a bump at 1.25 times, VDD and VSS
-     - 19 mA and 16 mA (133.6 mW at 0.63 V over 11 and 13 bumps)
+     - 19 mA and 16 mA (134.5 mW at 0.63 V over 11 and 13 bumps)
      - yes, SRAM power
    * - scan chains
      - 16 chains, 7 of 1,463 flops and 9 of 1,464, 23,417 flops in all
      - no
    * - worst slew, SS
-     - 260.4 ps (limit 320 ps), at a repair buffer (``rebuffer2326``)
+     - 256.8 ps (limit 320 ps), at ``_082208_/A``
      - no

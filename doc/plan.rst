@@ -864,7 +864,11 @@ At RTL freeze placement and routing added 107,431 - 86,619 = 20,812 cells,
 taps and fill), close to the 20,000 that the estimate allowed. At the same
 share the 77,369 cells of release 1.1 would place near 96,000 (an estimate).
 The placed count therefore stays above the 80,000 of the specification at
-every accepted depth, and that stands as an open item.
+every accepted depth. From release 1.5 synthesis searches at a higher effort
+and the timing-driven placer keeps none of its own repair buffers, so the same
+RTL as release 1.4 synthesizes to 72,162 cells and places to about 89,400
+(record *Release 1.5*), within the project's bar of 92,000 and still about 12%
+above the specification's figure.
 
 Verification and sign-off
 -------------------------

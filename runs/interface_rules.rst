@@ -161,3 +161,51 @@ Weaknesses
   error, where the specification allows any WRITE answered FATAL to reach the
   log. The RTL writes none, so nothing fails, but another compliant design
   could.
+
+Field widths and the AGE_LIMIT boundary
+---------------------------------------
+
+Two more cases close two of the R27 rules that only unkept probes had
+covered. Both ride in the ``cases`` test of the ``hazard,cases,mbist_race``
+run, so the bench keeps twelve runs, and both were written from *Kutztown-WCJ
+interface* (Registers, and the aging rules under Log):
+
+- ``fields``: in a disabled, idle journal, eleven CFG_WRs with bits set
+  outside their fields, each read back: LOG_BASE all ones (reads
+  0xFF_FFFF_F000) and 0xA5A5_0012_3456_7FFF (reads 0x12_3456_7000),
+  AGE_LIMIT all ones (0xF_FFFF) and 0x8000_0000_0010_0123 (0x123), RUN_HOLD
+  all ones (0xFFFF) and 0x1_0001_0200 (0x200), LOG_SIZE 12 (OK) and then
+  0x1_0000_000B (BAD_REQUEST, still 12), and CTRL 0xFFFF_FFFF_FFFF_FFFE,
+  all ones and 0xFFFF_FFFF_FFFF_FFFE again (0, 1, 0). A core reset follows.
+- ``age_range``: LOG_SIZE 9, RUN_HOLD 64, 37 WRITEs of 8 sectors, which take
+  the first 296 sectors of the 512-sector log, one extent in each 8-sector
+  segment, below the 384 sectors at which the 75% rule ages TAIL's segment.
+  The first extent is then 296 sectors behind the head. With AGE_LIMIT 296
+  no run may leave in the next 20,000 cycles, and with 295 exactly one
+  (RUN_COUNT read before and after). The journal then drains and the model
+  checks the backend image.
+
+On ``1089b1e`` every run of ``make bench BENCH_JOBS=3`` passed, with
+``hazard,cases,mbist_race`` at 227,675 cycles (165,897 with the ``fields``
+case alone, on ``c0daa65``). The ``age_range`` case gave ``AGE_LIMIT 296, ... 0 runs`` and
+``AGE_LIMIT 295, ... 1 runs``.
+
+Each case was seen to fail on a copy with one fault planted in the RTL, both
+reverted afterwards (``+test=cases +case=NAME``):
+
+- CTRL taking ``enable`` from any bit of the value (``enable <=
+  |cfg_value``): ``ERROR cycle 396: CFG_RD tag 17 reg 0x01 returned 0x1,
+  expected 0x0 from the CFG_WRs answered OK ahead of it`` from the model,
+  then the case's own ``fields: CTRL, bit 0: CFG_RD after a CFG_WR of
+  0xfffffffffffffffe gave 0x0000000000000001, the specification gives
+  0x0000000000000000``.
+- The age scanner's comparison made ``>=`` where the specification says
+  "more than": ``ERROR cycle 25337: age range: AGE_LIMIT 296 with the first
+  extent 296 sectors behind the head gave 1 runs, not 0``.
+
+Limits of these cases: ``fields`` writes each register only in a disabled,
+idle journal, and sets no bit outside CTRL's field while enabling. The
+specification's bound that an AGE_LIMIT of ``2^LOG_SIZE - 2^(LOG_SIZE-6)``
+or more ages nothing follows from the 75% rule, since no entry outside
+TAIL's segment can lie that far behind the head; ``age_range`` checks the
+comparison at 296 sectors, below the 75% rule, and not that bound itself.

@@ -89,3 +89,7 @@ tests_f7cdde5,3e80200,16,whole sign-off,94925,80.6,,8.1,0,0,,interface_rules.rst
 ci_72fbb95,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,hot_set.rst
 ci_f7cdde5,3e80200,16,final,94925,82.1,0,11.1,0,0,41847,interface_rules.rst
 probe_write_order,1854282,16,bench probe,,,,,,,,write_order.rst
+r15_place_keep0_on_1_4,1854282 with PLACE_KEEP_RESIZE 0 (uncommitted),16,final,92281,82.6,0,11.1,0,0,41724,release_1_5.rst
+r15_synth_high_keep0,6aa29f1 less a comment of the synthesis script,16,final,89412,70.8,0,11.1,0,0,41749,release_1_5.rst
+r15_partial_signoff,6aa29f1 less a comment of the synthesis script,16,sign-off timing and electrical checks,89412,75.9,,8.6,0,,,release_1_5.rst
+r15_clean_e239d5f,e239d5f,16,whole sign-off,89412,75.9,,8.6,0,0,,release_1_5.rst
