@@ -209,3 +209,12 @@ specification's bound that an AGE_LIMIT of ``2^LOG_SIZE - 2^(LOG_SIZE-6)``
 or more ages nothing follows from the 75% rule, since no entry outside
 TAIL's segment can lie that far behind the head; ``age_range`` checks the
 comparison at 296 sectors, below the 75% rule, and not that bound itself.
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of
+``b5622ce`` (release 1.5's RTL, constraints and flow with both cases) built
+the same routed DEF as release 1.5 (SHA-256 ``fcd9bcd2...``) and gave
+SIGNOFF PASS (28 checks) and ``signoff: 0 of 6 steps failed`` in 77.8
+minutes. Coverage stayed at 1,900 of 1,911 lines and 829 of 852 branches,
+mutants at 30 of 30 and 19 of 20 (survivor 95), and ``runs/signoff.csv`` was
+rewritten unchanged. On the routed netlist ``hazard,cases,mbist_race`` took
+267 to 289 s of CPU over its four start values (200 s at ``f7cdde5``).

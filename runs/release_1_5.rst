@@ -255,7 +255,10 @@ before the rerun overwrote it (``unit-window`` to ``scan-sim``) failed, the
 synthesis with ``no files matched glob pattern
 "/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_*.lib.gz"``.
 ``.ci/run`` takes the open flow's folder from the environment and does not
-set it itself. It was run again with only ``HOME`` replaced.
+set it itself. It was run again with only ``HOME`` replaced. CI of a clean
+clone of ``b5622ce`` (these records and the two bench cases of record
+*Interface rules in the top-level testbench*) passed fourteen of fourteen in
+1,169 s with nothing else running, with the same routed DEF.
 
 Release bars
 ------------

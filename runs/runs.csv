@@ -93,3 +93,6 @@ r15_place_keep0_on_1_4,1854282 with PLACE_KEEP_RESIZE 0 (uncommitted),16,final,9
 r15_synth_high_keep0,6aa29f1 less a comment of the synthesis script,16,final,89412,70.8,0,11.1,0,0,41749,release_1_5.rst
 r15_partial_signoff,6aa29f1 less a comment of the synthesis script,16,sign-off timing and electrical checks,89412,75.9,,8.6,0,,,release_1_5.rst
 r15_clean_e239d5f,e239d5f,16,whole sign-off,89412,75.9,,8.6,0,0,,release_1_5.rst
+r15_tests_b5622ce,b5622ce,16,whole sign-off,89412,75.9,,8.6,0,0,,interface_rules.rst
+r15_ci_e239d5f,e239d5f,16,final,89412,70.8,0,11.1,0,0,41749,release_1_5.rst
+r15_ci_b5622ce,b5622ce,16,final,89412,70.8,0,11.1,0,0,41749,release_1_5.rst
