@@ -14,10 +14,10 @@ a router session on each stage's database, not part of the flow), synthesis
 gave 76,364 cells and the placement stage's database held 85,903, of which
 6,855 were named ``rebuffer``, 1,428 were port buffers and 1,074 scan enable
 buffers. The placement log shows that timing-driven global placement ran its
-own repair passes on the unfinished placement and kept what they added
-(``Timing-driven: repair_design delta area: 464.140 um^2 (+3.26%)``, then
-``110.341 um^2 (+0.75%)``, in all ``Total timing-driven delta area: 574.48
-(+4.03%)``), while the repair after placement found only 29 slew violations
+own repair passes on the unfinished placement and kept what they added,
+464.1 um2 (+3.26%) and then 110.3 um2 (+0.75%) of cell area, 574.5 um2
+(+4.03%) in all (the log lines are in the tools' README, Log excerpts of
+release 1.5), while the repair after placement found only 29 slew violations
 and added 249 buffers, and timing repair added 601 buffers and removed
 1,055. The placer keeps such buffers while the overflow is under
 ``-keep_resize_below_overflow``, 1 by default, so at every pass.
@@ -61,8 +61,8 @@ the same build, and trial B from synthesis in an empty build folder, each on
      - 4,823, 2,092
      - 4,866, 1,977
 
-In trial A (``PLACE_KEEP_RESIZE = 0``, the placer's ``Total timing-driven
-delta area: 0.00``), the repair after placement found 1,288 slew violations
+In trial A (``PLACE_KEEP_RESIZE = 0``, which left the placer's own repair
+passes no added area), the repair after placement found 1,288 slew violations
 and added 2,501 buffers. Setup before timing repair fell from -39.8
 to -175.5 ps at placement, and the later stages' repair made it up: setup at
 the final stage is +82.6 ps, as at release 1.4. The global route ended with
@@ -70,9 +70,9 @@ no overflow, and detailed routing with no router or antenna violation. The
 count, 92,281, still missed the bar by 281.
 
 Trial B added synthesis at effort high (``SYNTH_EFFORT``, see the tools'
-README), which builds at high and at medium and keeps the better
-(``[FLOW-047] wcj_top: the build of effort 3 goal balanced stands; effort 2
-goal balanced rates 1.1% worse``). The netlist has the same 23,518 registers
+README), which builds at high and at medium and keeps the better; the
+build at high stood, and synthesis rated the build at medium 1.1% worse
+(log line in the tools' README). The netlist has the same 23,518 registers
 and 4,202 fewer cells, and synthesis estimates the clock met with 1 ps to
 spare, where it had estimated it missed by 3 ps. The repair after placement
 found 1,662 slew violations and added 3,089 buffers. The final stage holds
